@@ -14,10 +14,11 @@ foreach sram $srams {
 }
 
 # CLOCK TREES
-# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most eight sinks.
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most eight sinks. The tree builder's
+# dummy loads are left out, since they serve no function and leave outputs unconnected in the netlist.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 # The tree builder's latency balancing misjudges the branches behind the domain gate and the unit gates (its
 # delay buffers left them up to 2 ns apart), so its delay buffers are removed here and the branches are padded by
@@ -27,13 +28,14 @@ if {[llength $delay_buffers]} { remove_buffers {*}$delay_buffers }
 
 # GATE ROOT BUFFERS
 # Every clock gate is the kit's single size, too weak for the long wire to its subtree, so a root buffer beside
-# its output takes the subtree over.
+# its output takes the subtree over. Inserted buffers and their nets get different names throughout: a net named
+# like an instance makes the parasitics file ambiguous, and its wires are then lost on reading.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} { continue }
   set box [$inst getBBox]
   insert_buffer -buffer_cell $cts_root_buffer -net [[[$inst findITerm GCLK] getNet] getName] \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name clkroot -net_name clkroot
+    -buffer_name clkroot -net_name clkroot_net
 }
 
 # PORT BUDGETS ON THE TREE
@@ -88,8 +90,8 @@ foreach sram $srams {
     if {$leaf_buffer eq "" || ![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} { continue }
     set parent [[pin_of $leaf_buffer 0] getNet]
     if {[llength [$parent getITerms]] - 1 < $cts_cluster_size} {
-      set twin [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_sram]
-      set twin_net [odb::dbNet_create $block [$net getName]_sram]
+      set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clksram_[llength [$block getInsts]]]
+      set twin_net [odb::dbNet_create $block [$twin getName]_net]
       $twin_net setSigType CLOCK
       [pin_of $twin 0] connect $parent
       [pin_of $twin 1] connect $twin_net
@@ -153,8 +155,6 @@ proc trunk_split {net} {
   }
 }
 
-proc pin_name {pin} { return [[$pin getInst] getName]/[[$pin getMTerm] getName] }
-
 # A branch: its entry net, the loads there that lead to it, and its registers.
 proc register_branch {net} {
   set split [trunk_split $net]
@@ -210,7 +210,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       insert_buffer -buffer_cell $cts_root_buffer -net [[[lindex $loads 0] getNet] getName] \
         -load_pins [lmap pin $loads { sta::find_pin [pin_name $pin] }] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name clkpad -net_name clkpad
+        -buffer_name clkpad -net_name clkpad_net
     }
     incr padded $count
   }
@@ -218,6 +218,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 close $report
+assign_domains
+detailed_placement -max_displacement {1000 500}
+estimate_parasitics -placement
+
+# SRAM CLOCK TRIM
+trim_sram_clocks cts { estimate_parasitics -placement }
 assign_domains
 detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement

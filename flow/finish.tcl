@@ -6,6 +6,27 @@ set block [ord::get_db_block]
 # FILL
 # Plain fill cells only: the kit's decap cells break the Metal1 spacing rule beside routed wires.
 filler_placement $fill_cells
+
+# A row that starts off the site grid at a domain boundary gets a fill cell that reaches over the boundary. Such
+# fill is taken out again, which leaves less than a site beside the gap between the domains.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells} { continue }
+  set box [$inst getBBox]
+  set inside 0
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "FILL ACROSS DOMAIN BOUNDARIES REMOVED $removed"
 assign_domains
 connect_supplies
 

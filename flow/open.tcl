@@ -36,6 +36,28 @@ proc fence {name boxes} {
   return [odb::dbGroup_create $region $name]
 }
 
+# Runs a command with the domain fences lifted, for a tool that places cells of its own (antenna diodes) and gives
+# them no group, so that its legalizer finds room for them. Boxes and members come back afterwards.
+proc without_fences {command} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    lappend fences [list [$group getName] [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }] \
+      [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  set result [uplevel 1 $command]
+  foreach fenced $fences {
+    lassign $fenced name boxes insts
+    set group [fence $name $boxes]
+    foreach inst $insts { $group addInst $inst }
+  }
+  return $result
+}
+
 # Every instance of the switched groups, or inside a switched region, draws from VDD_SW, the rest from VDD.
 # Supply pins are connected here and not by region rules, which leave region cells on the first rule's net.
 proc connect_supplies {} {
@@ -146,6 +168,8 @@ proc clock_arrivals {pin_name {clock clk_core}} {
   if {![dict exists $found $clock]} { return {} }
   return [dict map {corner seconds} [dict get $found $clock] { expr {$seconds * 1e9} }]
 }
+
+proc pin_name {pin} { return [[$pin getInst] getName]/[[$pin getMTerm] getName] }
 
 proc sram_read_registers {sram} {
   set registers {}
@@ -267,4 +291,46 @@ proc report_clock_quality {stage} {
     puts [string trimright [read [set file [open $::out/${stage}_$name.txt]]]]
     close $file
   }
+}
+
+# SRAM CLOCK TRIM
+# The read registers of an SRAM spread along its pin edge (784 um on a branch-metric SRAM), and so over leaves up to
+# 0.4 ns apart. A read register whose clock comes more than the trim window before its SRAM's gets a leaf buffer in
+# series, one for each leaf net, and an SRAM whose clock comes more than the window before its latest read register
+# gets one on its own clock pin, until every read register lies within the window. The update command brings the
+# parasitics up to date after each pass.
+proc trim_sram_clocks {stage update} {
+  set block [ord::get_db_block]
+  set report [open $::out/${stage}_sram_trim.txt w]
+  set total 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    sta::worst_slack_cmd max
+    set trimmed 0
+    foreach sram [$block getInsts] {
+      if {![[$sram getMaster] isBlock]} { continue }
+      set clock_pin [$sram findITerm A_CLK]
+      set sram_time [dict get [clock_arrivals [$sram getName]/A_CLK] slow]
+      set early [dict create]
+      set latest $sram_time
+      foreach register [sram_read_registers $sram] {
+        set time [dict get [clock_arrivals [$register getName]/CLK] slow]
+        if {$time < $sram_time - $::trim_window} { dict lappend early [[$register findITerm CLK] getNet] [$register findITerm CLK] }
+        set latest [expr {max($latest, $time)}]
+      }
+      set groups [expr {$latest > $sram_time + $::trim_window ? [dict create [$clock_pin getNet] [list $clock_pin]] : $early}]
+      dict for {net pins} $groups {
+        set box [[lindex $pins 0] getBBox]
+        insert_buffer -buffer_cell $::cts_leaf_buffer -net [$net getName] -load_pins [lmap pin $pins { sta::find_pin [pin_name $pin] }] \
+          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clktrim -net_name clktrim_net
+        incr trimmed
+      }
+      puts $report [format "pass %d %-32s clock %.3f ns, read registers up to %.3f ns, %d trim buffers" $pass \
+        [string map {\\ {}} [$sram getName]] $sram_time $latest [dict size $groups]]
+    }
+    incr total $trimmed
+    if {!$trimmed} { break }
+    uplevel 1 $update
+  }
+  close $report
+  return $total
 }

@@ -13,6 +13,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+file delete $out/route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $out/route_congestion.rpt -verbose
 
 # CONGESTION HOTSPOTS
@@ -21,15 +22,18 @@ set tile_x 150.0
 set tile_y 100.0
 set overflow 0
 set tiles [dict create]
-set file [open $out/route_congestion.rpt]
-while {[gets $file line] >= 0} {
-  if {[regexp {overflow:([0-9]+)} $line -> amount]} { continue }
-  if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\)} $line -> x y]} {
-    dict incr tiles [list [expr {int($x / $tile_x)}] [expr {int($y / $tile_y)}]] $amount
-    incr overflow $amount
+# The router writes its report only where it leaves congestion.
+if {[file exists $out/route_congestion.rpt]} {
+  set file [open $out/route_congestion.rpt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> amount]} { continue }
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\)} $line -> x y]} {
+      dict incr tiles [list [expr {int($x / $tile_x)}] [expr {int($y / $tile_y)}]] $amount
+      incr overflow $amount
+    }
   }
+  close $file
 }
-close $file
 set units [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -55,6 +59,9 @@ if {$overflow > 0} {
   error "global route leaves an overflow of $overflow, see $out/route_hotspots.txt"
 }
 
+# TIMING ON ROUTED WIRES
+# Global-route parasitics put the clock about 0.9 ns later than extraction does here, with a different skew, so the
+# figures below are for reference and no clock trim or hold repair acts on them.
 estimate_parasitics -global_routing
 set report [open $out/route_global_timing.txt w]
 foreach {corner check} {slow max fast max slow min fast min} {
@@ -64,24 +71,42 @@ foreach {corner check} {slow max fast max slow min fast min} {
 close $report
 
 # ANTENNA REPAIR
-# Diodes stand beside the gates they protect and join the domain of that region.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-assign_domains
-check_placement
-connect_supplies
+# Diodes stand beside the gates they protect and join the domain of that region. One that lands across a domain
+# boundary is moved into its region by the legalizer before any detailed route reaches it. A cell that the
+# legalizer moves loses the wires of its nets, which the detailed router then routes again from their guides.
+proc repair_antennas_in_domains {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before $inst [$inst getLocation] }
+  without_fences { repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin }
+  assign_domains
+  detailed_placement
+  set moved 0
+  set unwired 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation]} { continue }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "ANTENNA REPAIR cells new or moved $moved, nets unwired $unwired"
+  check_placement -verbose
+  connect_supplies
+}
+repair_antennas_in_domains
 
 # DETAILED ROUTE
-set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -drc_report_iter_step 5 -verbose 1]
+set route_options [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 
 # A long net rerouted by the detailed router can break an antenna rule again: diodes go on it and the changed
 # nets are routed once more.
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  assign_domains
-  check_placement
-  connect_supplies
+  repair_antennas_in_domains
   detailed_route {*}$route_options
 }
 check_antennas -report_file $out/route_antennas.txt

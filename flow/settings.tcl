@@ -77,7 +77,7 @@ set place_density 0.60
 set hold_margin 0.03
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] ;# pinned, so that runs repeat
 
 # CLOCK TREE
 set domain_clock_gate u_aon.u_sw_gate.u_cell
@@ -90,5 +90,6 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_buffer_distance 200
 set cts_repair_tns 100
 set sram_skew_limit 0.2         ;# SRAM clock pin against its read registers
+set trim_window 0.1             ;# half of it, left to the trim of SRAM and read-register clocks
 set port_skew_pct 3.0           ;# port registers from the mean, with macros
 set port_skew_limit 0.5
