@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/bte_flow.sdc flow/bte_interf
 
 PICTURE_STAGE ?= detail
 
-.PHONY: picture synth floorplan scan pdn place detail cts route final gds signoff flow-ci check-floorplan check-floorplan-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff picture synth floorplan scan pdn place detail cts route final gds signoff flow-ci check-floorplan check-floorplan-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -53,6 +53,24 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_pg.v: $(FLOW_B
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 	$(call MEASURE,gds) $(PYTHON_EXE) flow/gds.py $< $@ bte > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/gds.log
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, one timing model per corner (each in a session of its own), extracted parasitics, the netlists
+# with and without supplies, SDC, UPF and the pin order, all from the finished run in FLOW_BUILD.
+HANDOFF_DIR ?= build/handoff
+handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	grep -v '^set_driving_cell' flow/bte_interface.sdc > $(HANDOFF_DIR)/bte_interface_nodrive.sdc
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/liberty_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/bte.gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/bte.v
+	cp $(FLOW_BUILD)/final_pg.v $(HANDOFF_DIR)/bte_pg.v
+	cp flow/bte_func.sdc flow/bte_sleep.sdc flow/bte_shift.sdc flow/bte_interface.sdc flow/bte.upf flow/pin_order.csv $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb

@@ -68,6 +68,11 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set strip_top [expr {$core_y0 + $strip_rows * $row_height}]
 set west_top [expr {$strip_top + $west_block_rows * $row_height}]
+# Rows alternate, with VSS on even row boundaries. A power region that ends on an odd boundary would share that
+# boundary's VDD rail with the other domain's cells in the row above.
+foreach {name boundary} [list strip $strip_rows "west block" [expr {$strip_rows + $west_block_rows}]] {
+  if {$boundary % 2} { error "the $name ends on row boundary $boundary, a VDD rail shared with the switched rows above" }
+}
 set west_edge [expr {$core_x0 + $west_block_width}]
 
 proc row_up {y} { return [expr {$::core_y0 + ceil(($y - $::core_y0) / $::row_height - 1e-6) * $::row_height}] }

@@ -27,14 +27,14 @@ set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
 set target_utilization 0.53     ;# cells after scan and SRAMs, over the core
-set core_rows 0                 ;# fixed at RTL freeze; 0 derives the core from the utilization
+set core_rows 348               ;# fixed at RTL freeze (52.1% on the placed scan netlist); 0 derives the core from the utilization
 set row_height 3.78
 set site_width 0.48
 set core_margin_x 30.24         ;# twice the y margin keeps the die 2:1
 set core_margin_y 15.12
 set strip_rows 16               ;# always-on south strip, 60.48 um
 set west_block_width 250.0
-set west_block_rows 119         ;# 449.82 um above the strip
+set west_block_rows 120         ;# 453.6 um above the strip; even, so that the block meets the rows above on a VSS rail
 set sram_halo 20.0
 set buffer_channel 90.0
 set metric_channel 100.0
