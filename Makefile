@@ -77,7 +77,8 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -v '^PASS'; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The check must fail on a swapped south pin pair and on an upper burst buffer turned to MX.
+# The check must fail on a swapped south pin pair, on an upper burst buffer turned to MX, and on an always-on
+# region that ends on a VDD rail.
 check-floorplan-selftest: $(FLOW_BUILD)/place.odb
 	mkdir -p $(FLOW_BUILD)/selftest
 	awk -F, 'NR == 3 { held = $$0; next } { print } NR == 4 { print held }' flow/pin_order.csv > $(FLOW_BUILD)/selftest/pin_order_swapped.csv
@@ -86,7 +87,10 @@ check-floorplan-selftest: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) tests/cases/mirror_sram.tcl > $(FLOW_BUILD)/selftest/mirror.log 2>&1
 	! CHECK_DB=$(FLOW_BUILD)/selftest/mirrored.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/selftest/mirrored.log 2>&1
 	grep -q '^FAIL buffer column 0: .* MX below .* R0' $(FLOW_BUILD)/selftest/mirrored.log
-	@echo "check-floorplan-selftest: both broken inputs failed as they must"
+	$(OPENROAD) tests/cases/odd_boundary.tcl > $(FLOW_BUILD)/selftest/odd_boundary_make.log 2>&1
+	! CHECK_DB=$(FLOW_BUILD)/selftest/odd_boundary.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/selftest/odd_boundary.log 2>&1
+	grep -q '^FAIL region always_on edge at y .* on a VSS rail (row above is MX)' $(FLOW_BUILD)/selftest/odd_boundary.log
+	@echo "check-floorplan-selftest: all three broken inputs failed as they must"
 
 # LAYOUT PICTURE
 # The README's picture comes from this target, on the database that PICTURE_STAGE names.

@@ -115,8 +115,6 @@ check_antennas -report_file $out/route_antennas.txt
 write_db $out/route.odb
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route.spef
-read_spef $out/route.spef
+write_extracted_parasitics $out route
+foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
 report_clock_quality route

@@ -75,6 +75,7 @@ set host_chain 9
 # PLACEMENT AND REPAIR
 set place_density 0.60
 set hold_margin 0.03
+set eco_hold_margin 0.02      ;# on extracted parasitics, which sign-off reads alike
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] ;# pinned, so that runs repeat

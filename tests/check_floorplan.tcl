@@ -112,6 +112,20 @@ dict for {name boxes} $expected {
   set found [expr {$region eq "NULL" ? {} : [lmap b [$region getBoundaries] { list [$b xMin] [$b yMin] [$b xMax] [$b yMax] }]}]
   verdict [expr {[lsort $found] eq [lsort $boxes]}] "region $name as planned"
 }
+# Cells in a row share its rails with the rows above and below. Where one domain's region ends and the other's
+# rows go on, the rail between them must be VSS: the row starting there must be R0, whose VSS rail is at its foot.
+set row_orients [dict create]
+foreach row [$block getRows] { dict set row_orients [[$row getBBox] yMin] [$row getOrient] }
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    foreach y [list [$boundary yMin] [$boundary yMax]] {
+      if {$y <= [$core yMin] || $y >= [$core yMax]} { continue }
+      set orient [expr {[dict exists $row_orients $y] ? [dict get $row_orients $y] : "none"}]
+      verdict [expr {$orient eq "R0"}] [format "region %s edge at y %.2f um on a VSS rail (row above is %s)" \
+        [$region getName] [um $y] $orient]
+    }
+  }
+}
 set strays [dict create none 0 wrong 0 outside 0]
 foreach inst [$block getInsts] {
   set group [$inst getGroup]
