@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/bte_flow.sdc flow/bte_interf
 
 PICTURE_STAGE ?= detail
 
-.PHONY: handoff picture synth floorplan scan pdn place detail cts route final gds signoff flow-ci check-floorplan check-floorplan-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final gds signoff flow-ci check-floorplan check-floorplan-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -22,6 +22,7 @@ place: $(FLOW_BUILD)/place.odb
 detail: $(FLOW_BUILD)/detail.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -39,13 +40,14 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/detail.odb: $(FLOW_BUILD)/place.odb flow/detail.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail.odb flow/cts.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/%.odb:
 	$(call MEASURE,$*) $(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -30 $(FLOW_BUILD)/$*.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/stage_times.txt
 
 # FINISHING
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call MEASURE,finish) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -30 $(FLOW_BUILD)/finish.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/stage_times.txt
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_pg.v: $(FLOW_BUILD)/final.odb ;

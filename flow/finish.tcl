@@ -1,27 +1,35 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_design route
+open_design eco
 set block [ord::get_db_block]
 
 # FILL
 # Plain fill cells only: the kit's decap cells break the Metal1 spacing rule beside routed wires.
 filler_placement $fill_cells
 
-# A row that starts off the site grid at a domain boundary gets a fill cell that reaches over the boundary. Such
-# fill is taken out again, which leaves less than a site beside the gap between the domains.
+# Fill that reaches from one power region into the other, or into the gap between them, is taken out again: each
+# corner of a fill cell, taken one database unit inside, must lie in a box of the same region (a region's boxes
+# meet edge to edge).
+proc region_of_point {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return none
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} { continue }
   set box [$inst getBBox]
-  set inside 0
-  foreach region [$block getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set inside 1
-      }
-    }
-  }
-  if {!$inside} {
+  set x0 [expr {[$box xMin] + 1}]
+  set y0 [expr {[$box yMin] + 1}]
+  set x1 [expr {[$box xMax] - 1}]
+  set y1 [expr {[$box yMax] - 1}]
+  set regions [lsort -unique [list [region_of_point $x0 $y0] [region_of_point $x1 $y0] [region_of_point $x0 $y1] [region_of_point $x1 $y1]]]
+  if {[llength $regions] > 1 || $regions eq "none"} {
     odb::dbInst_destroy $inst
     incr removed
   }

@@ -74,6 +74,11 @@ foreach {name boundary} [list strip $strip_rows "west block" [expr {$strip_rows 
   if {$boundary % 2} { error "the $name ends on row boundary $boundary, a VDD rail shared with the switched rows above" }
 }
 set west_edge [expr {$core_x0 + $west_block_width}]
+# A region edge off the site grid leaves a gap narrower than a site between the cells on either side, which no fill
+# closes and which breaks the N-well spacing rule.
+foreach {name width} [list "west block" $west_block_width "region gap" $region_gap] {
+  if {abs($width / $site_width - round($width / $site_width)) > 1e-6} { error "$name of $width um is not a whole number of sites" }
+}
 
 proc row_up {y} { return [expr {$::core_y0 + ceil(($y - $::core_y0) / $::row_height - 1e-6) * $::row_height}] }
 proc row_down {y} { return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-6) * $::row_height}] }

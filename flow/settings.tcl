@@ -33,7 +33,7 @@ set site_width 0.48
 set core_margin_x 30.24         ;# twice the y margin keeps the die 2:1
 set core_margin_y 15.12
 set strip_rows 16               ;# always-on south strip, 60.48 um
-set west_block_width 250.0
+set west_block_width 249.6        ;# 520 sites: region edges on the site grid leave no sub-site gap between wells
 set west_block_rows 120         ;# 453.6 um above the strip; even, so that the block meets the rows above on a VSS rail
 set sram_halo 20.0
 set buffer_channel 90.0
