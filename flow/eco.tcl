@@ -11,10 +11,10 @@ foreach {layer adjustment} $route_adjustments {
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed slack is read from the extracted parasitics of the routing stage at each corner. Where setup or hold
-# is missed, the resizer repairs it with the routed wires in place, only the new and resized cells are legalized
-# (the others are locked), the nets of every cell that was added, resized or moved lose their wires, and the
-# global and detailed routers route those nets again. The stage writes eco.odb in every case, so that finishing
-# always starts from it.
+# or a Liberty limit is missed, the resizer repairs it with the routed wires in place, only the new and resized
+# cells are legalized (the others are locked), the nets of every cell that was added, resized or moved lose their
+# wires, and the global and detailed routers route those nets again. The stage writes eco.odb in every case, so
+# that finishing always starts from it.
 foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
 
 proc slack_lines {} {
@@ -30,8 +30,14 @@ set report [open $out/eco_timing.txt w]
 puts $report [join [lmap line [slack_lines] { string cat $line " before the ECO" }] \n]
 set setup [sta::worst_slack -corner slow -max]
 set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+proc electrical_line {} {
+  return [format "slew misses %d, capacitance misses %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+# The fanout count is left out: sta::max_fanout_violation_count stops this OpenROAD with a segmentation fault.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report "[electrical_line] before the ECO"
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -39,7 +45,9 @@ if {$setup < 0 || $hold < 0} {
   remove_fillers
   global_route -start_incremental
 
-  # Hold first with a small margin, then setup, which must not undo it; both keep cell footprints where they can.
+  # Routed wires load some drivers past their Liberty limits (long nets to the SRAMs), so slew, capacitance and
+  # fanout are repaired first. Then hold with a small margin, and setup, which must not undo it.
+  repair_design
   repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
   repair_timing -setup -repair_tns 100 -match_cell_footprint
   assign_domains
@@ -84,8 +92,9 @@ if {$setup < 0 || $hold < 0} {
   write_extracted_parasitics $out eco
   foreach corner {slow fast} { read_spef -corner $corner $out/eco_$corner.spef }
   puts $report [join [lmap line [slack_lines] { string cat $line " after the ECO" }] \n]
+  puts $report "[electrical_line] after the ECO"
 } else {
-  puts $report "ECO not needed: setup and hold are met at both corners"
+  puts $report "ECO not needed: setup, hold, slew and capacitance are met at both corners"
   write_db $out/eco.odb
 }
 close $report
