@@ -11,11 +11,28 @@ foreach {layer adjustment} $route_adjustments {
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed slack is read from the extracted parasitics of the routing stage at each corner. Where setup or hold
-# or a Liberty limit is missed, the resizer repairs it with the routed wires in place, only the new and resized
-# cells are legalized (the others are locked), the nets of every cell that was added, resized or moved lose their
-# wires, and the global and detailed routers route those nets again. The stage writes eco.odb in every case, so
-# that finishing always starts from it.
+# or a Liberty limit is missed, or port registers receive their clock too early, a round of repair runs with the
+# routed wires in place: leaf buffers for early port registers, then the resizer. Only the new and resized cells
+# are legalized (the others are locked), the nets of every cell that was added, resized or moved lose their wires,
+# and the global and detailed routers route those nets again. The round ends with antenna repair, extraction, and
+# the figures on the new parasitics; up to eco_rounds rounds run. The stage writes eco.odb in every case, so that
+# finishing always starts from it.
 foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
+# scan_en and test_mode are free in the flow's constraints but held by case analysis in every sign-off mode: paths
+# from them are not repaired here.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+proc port_clock_early {} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set early 0.0
+  foreach register [port_registers {in_* out_* est_* scan_in* scan_out*}] {
+    set times [clock_arrivals $register/CLK]
+    if {[dict exists $times slow]} { set early [expr {max($early, $mean - [dict get $times slow])}] }
+  }
+  return $early
+}
 
 proc slack_lines {} {
   set lines {}
@@ -26,24 +43,37 @@ proc slack_lines {} {
   return $lines
 }
 
-set report [open $out/eco_timing.txt w]
-puts $report [join [lmap line [slack_lines] { string cat $line " before the ECO" }] \n]
-set setup [sta::worst_slack -corner slow -max]
-set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 proc electrical_line {} {
   return [format "slew misses %d, capacitance misses %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-# The fanout count is left out: sta::max_fanout_violation_count stops this OpenROAD with a segmentation fault.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts $report "[electrical_line] before the ECO"
 
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+# Writes the figures of one state to the report, and returns 1 where a repair is due.
+proc eco_status {report label} {
+  puts $report [join [lmap line [slack_lines] { string cat $line " $label" }] \n]
+  puts $report "[electrical_line] $label"
+  set early [port_clock_early]
+  puts $report [format "port registers of clk_core up to %.3f ns before the mean clock arrival, slow corner, %s" $early $label]
+  flush $report
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  # The fanout count is left out: sta::max_fanout_violation_count stops this OpenROAD with a segmentation fault.
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0 || $early > $::port_trim_window}]
+}
+
+set report [open $out/eco_timing.txt w]
+set due [eco_status $report "before the ECO"]
+set rounds 0
+while {$due && $rounds < $eco_rounds} {
+  incr rounds
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  remove_fillers
   global_route -start_incremental
+
+  # Port registers whose clock comes early get leaf buffers first, since the repairs below time against them.
+  puts $report "round $rounds: port clock trim buffers [trim_port_clocks eco$rounds $port_trim_window]"
 
   # Routed wires load some drivers past their Liberty limits (long nets to the SRAMs), so slew, capacitance and
   # fanout are repaired first. Then hold with a small margin, and setup, which must not undo it.
@@ -53,11 +83,9 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   assign_domains
 
   # Only new and resized cells move in legalization.
-  set changed {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before $inst] || [lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $inst] && [lindex [dict get $before $inst] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -83,18 +111,22 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
       incr unwired
     }
   }
-  puts $report "ECO cells added, resized or moved $touched, nets routed again $unwired"
+  puts $report "round $rounds: cells added, resized or moved $touched, nets routed again $unwired"
   global_route -end_incremental
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
+    repair_antennas_in_domains
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  }
   check_antennas -report_file $out/eco_antennas.txt
 
   write_db $out/eco.odb
   write_extracted_parasitics $out eco
   foreach corner {slow fast} { read_spef -corner $corner $out/eco_$corner.spef }
-  puts $report [join [lmap line [slack_lines] { string cat $line " after the ECO" }] \n]
-  puts $report "[electrical_line] after the ECO"
-} else {
-  puts $report "ECO not needed: setup, hold, slew and capacitance are met at both corners"
+  set due [eco_status $report "after round $rounds"]
+}
+if {$rounds == 0} {
+  puts $report "ECO not needed: setup, hold, slew, capacitance and port clock arrivals are met"
   write_db $out/eco.odb
 }
 close $report

@@ -357,3 +357,62 @@ proc write_extracted_parasitics {dir name} {
     close $file
   }
 }
+
+# PORT CLOCK TRIM
+# Routed wires can leave some port registers' clocks well before the mean arrival that the port budgets refer to.
+# Each port register of clk_core whose slow-corner clock comes more than the window before the mean gets a leaf
+# buffer in series, one for each leaf net, and the pass repeats on the new arrivals. Returns the buffers inserted.
+proc trim_port_clocks {stage window} {
+  set report [open $::out/${stage}_port_trim.txt w]
+  set total 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack_cmd max
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    set early [dict create]
+    foreach register [port_registers {in_* out_* est_* scan_in* scan_out*}] {
+      set times [clock_arrivals $register/CLK]
+      if {![dict exists $times slow] || [dict get $times slow] >= $mean - $window} { continue }
+      set pin [sta::sta_to_db_pin [sta::find_pin $register/CLK]]
+      dict lappend early [$pin getNet] $pin
+    }
+    dict for {net clock_pins} $early {
+      set box [[lindex $clock_pins 0] getBBox]
+      insert_buffer -buffer_cell $::cts_leaf_buffer -net [$net getName] -load_pins [lmap pin $clock_pins { sta::find_pin [pin_name $pin] }] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clkport -net_name clkport_net
+    }
+    puts $report [format "pass %d mean %.3f ns, %d leaf nets with port registers more than %.3f ns early" $pass $mean [dict size $early] $window]
+    incr total [dict size $early]
+    if {![dict size $early]} { break }
+  }
+  close $report
+  return $total
+}
+
+# ANTENNA REPAIR
+# Diodes stand beside the gates they protect and join the domain of that region. One that lands across a domain
+# boundary is moved into its region by the legalizer before any detailed route reaches it. A cell that the
+# legalizer moves loses the wires of its nets, which the detailed router then routes again from their guides.
+proc repair_antennas_in_domains {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before $inst [$inst getLocation] }
+  without_fences { repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin }
+  assign_domains
+  detailed_placement
+  set moved 0
+  set unwired 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation]} { continue }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "ANTENNA REPAIR cells new or moved $moved, nets unwired $unwired"
+  check_placement -verbose
+  connect_supplies
+}

@@ -71,32 +71,7 @@ foreach {corner check} {slow max fast max slow min fast min} {
 close $report
 
 # ANTENNA REPAIR
-# Diodes stand beside the gates they protect and join the domain of that region. One that lands across a domain
-# boundary is moved into its region by the legalizer before any detailed route reaches it. A cell that the
-# legalizer moves loses the wires of its nets, which the detailed router then routes again from their guides.
-proc repair_antennas_in_domains {} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before $inst [$inst getLocation] }
-  without_fences { repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin }
-  assign_domains
-  detailed_placement
-  set moved 0
-  set unwired 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation]} { continue }
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
-    }
-  }
-  puts "ANTENNA REPAIR cells new or moved $moved, nets unwired $unwired"
-  check_placement -verbose
-  connect_supplies
-}
+# Diodes are placed and legalized in their domains by repair_antennas_in_domains (flow/open.tcl).
 repair_antennas_in_domains
 
 # DETAILED ROUTE

@@ -76,6 +76,7 @@ set host_chain 9
 set place_density 0.60
 set hold_margin 0.03
 set eco_hold_margin 0.02      ;# on extracted parasitics, which sign-off reads alike
+set eco_rounds 2
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] ;# pinned, so that runs repeat
@@ -94,3 +95,4 @@ set sram_skew_limit 0.2         ;# SRAM clock pin against its read registers
 set trim_window 0.1             ;# half of it, left to the trim of SRAM and read-register clocks
 set port_skew_pct 3.0           ;# port registers from the mean, with macros
 set port_skew_limit 0.5
+set port_trim_window 0.3      ;# port registers earlier than this before the mean get a leaf buffer after routing
