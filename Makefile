@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/bte_flow.sdc flow/bte_interf
 
 PICTURE_STAGE ?= detail
 
-.PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final gds signoff flow-ci check-floorplan check-floorplan-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -94,6 +94,18 @@ check-floorplan-selftest: $(FLOW_BUILD)/place.odb
 	grep -q '^FAIL region always_on edge at y .* on a VSS rail (row above is MX)' $(FLOW_BUILD)/selftest/odd_boundary.log
 	@echo "check-floorplan-selftest: all three broken inputs failed as they must"
 
+# POWER SOURCES
+# The sign-off configuration's taps must be the ones the power-grid stage wrote; the self-test moves one tap.
+check-power-sources: $(FLOW_BUILD)/pdn.odb
+	python3 tests/check_power_sources.py signoff/bte.toml $(FLOW_BUILD)/power_sources.toml
+
+check-power-sources-selftest: $(FLOW_BUILD)/pdn.odb
+	mkdir -p $(FLOW_BUILD)/selftest
+	awk '/^sources.VDD = / { sub(/, [0-9.]+\]/, ", 1.000]") } { print }' $(FLOW_BUILD)/power_sources.toml > $(FLOW_BUILD)/selftest/power_sources_moved.toml
+	! python3 tests/check_power_sources.py signoff/bte.toml $(FLOW_BUILD)/selftest/power_sources_moved.toml > $(FLOW_BUILD)/selftest/power_sources.log
+	grep -q '^FAIL VDD:' $(FLOW_BUILD)/selftest/power_sources.log
+	@echo "check-power-sources-selftest: a moved tap failed as it must"
+
 # LAYOUT PICTURE
 # The README's picture comes from this target, on the database that PICTURE_STAGE names.
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
@@ -120,6 +132,7 @@ ci: model-test
 	signoff run signoff/bte.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-power-sources check-power-sources-selftest
 	signoff run signoff/bte.toml --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_OUT)/ci-early
 	python3 tests/check_isolation.py $(FLOW_BUILD)/place.v
 	tests/xsim_reset/run.sh $(FLOW_BUILD)/synth.v
@@ -131,6 +144,7 @@ ci: model-test
 signoff:
 	rm -rf build/flow
 	$(MAKE) FLOW_BUILD=build/flow gds
+	$(MAKE) FLOW_BUILD=build/flow check-power-sources
 	signoff run signoff/bte.toml --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0

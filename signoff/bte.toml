@@ -114,8 +114,10 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that shifting resets nothing"
 
 # POWER
+# The source lines below are generated: flow/pdn.tcl writes them to build/flow/power_sources.toml (five taps per
+# rail, at the middle of five TopMetal1 straps from west to east), and they are copied here unchanged.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 308.440, 45.600], ["TopMetal1", 762.040, 45.600], ["TopMetal1", 1291.240, 45.600], ["TopMetal1", 1820.440, 45.600], ["TopMetal1", 2274.040, 45.600]]
-sources.VDD_SW = [["TopMetal1", 308.440, 681.680], ["TopMetal1", 762.040, 681.680], ["TopMetal1", 1291.240, 681.680], ["TopMetal1", 1820.440, 681.680], ["TopMetal1", 2274.040, 681.680]]
-sources.VSS = [["TopMetal1", 270.640, 681.680], ["TopMetal1", 799.840, 681.680], ["TopMetal1", 1329.040, 681.885], ["TopMetal1", 1782.640, 681.680], ["TopMetal1", 2311.840, 681.680]]
+sources.VDD = [["TopMetal1", 308.440, 45.600], ["TopMetal1", 837.640, 45.600], ["TopMetal1", 1366.840, 45.600], ["TopMetal1", 1896.040, 45.600], ["TopMetal1", 2425.240, 45.600]]
+sources.VDD_SW = [["TopMetal1", 308.440, 704.360], ["TopMetal1", 837.640, 704.360], ["TopMetal1", 1366.840, 704.360], ["TopMetal1", 1896.040, 704.360], ["TopMetal1", 2425.240, 704.360]]
+sources.VSS = [["TopMetal1", 270.640, 931.160], ["TopMetal1", 799.840, 704.360], ["TopMetal1", 1329.040, 704.565], ["TopMetal1", 1858.240, 704.360], ["TopMetal1", 2387.440, 704.360]]
