@@ -229,7 +229,7 @@ detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $repair_margin -cap_margin $repair_margin
 assign_domains
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns $cts_repair_tns

@@ -12,7 +12,7 @@ assign_domains
 
 # REPAIR
 # Both corners are loaded, so that setup is repaired at the slow one and hold at both.
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $repair_margin -cap_margin $repair_margin
 assign_domains
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100
