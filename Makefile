@@ -139,13 +139,15 @@ ci: model-test
 	$(MAKE) own-selftests
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later runs are held to.
+SIGNOFF_FLAGS ?=
 # Every stage is rebuilt from an empty build folder, since the sign-off configuration reads build/flow. The own
 # checks run on the final netlist even when the sign-off command fails, and either failure fails the target.
 signoff:
 	rm -rf build/flow
 	$(MAKE) FLOW_BUILD=build/flow gds
 	$(MAKE) FLOW_BUILD=build/flow check-power-sources
-	signoff run signoff/bte.toml --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
+	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 

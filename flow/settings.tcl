@@ -75,7 +75,7 @@ set host_chain 9
 # PLACEMENT AND REPAIR
 set place_density 0.60
 set hold_margin 0.03
-# Routed nets of several hundred um came out with up to 1.6 times the placement estimate's capacitance (run s2),
+# Routed nets of several hundred um came out with up to 1.6 times the placement estimate's capacitance (run r11),
 # so slew and capacitance are repaired before routing with this margin, in percent of the Liberty limits.
 set repair_margin 40
 set eco_hold_margin 0.02      ;# on extracted parasitics, which sign-off reads alike

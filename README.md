@@ -76,8 +76,38 @@ isolation count on the placed netlist, the four-state reset simulation of the
 synthesized netlist, and the self-tests of the project's own checks. It takes
 about 17 minutes on 15 cores.
 
-`make signoff` rebuilds every stage from a clean checkout, through the clock
-tree (`flow/cts.tcl`), routing (`flow/route.tcl`), finishing (`flow/finish.tcl`)
-and GDS (`flow/gds.py`), then runs the whole sign-off and the project's own
-checks on the final netlist. It has not completed yet: detailed routing,
-finishing, GDS and the sign-off run have not been run through.
+`make signoff` rebuilds every stage from an empty `build/flow`: synthesis,
+floorplan, scan, power grid, placement, detailed placement with repair, the
+clock tree (`flow/cts.tcl`), routing (`flow/route.tcl`), finishing
+(`flow/finish.tcl`) and GDS (`flow/gds.py`). It then runs the whole sign-off,
+`signoff run signoff/bte.toml`, in all three modes, and the project's own
+checks on the final netlist (`make own-checks NETLIST=build/flow/final.v`).
+The target fails when either fails. Stages save a database each (`make cts`,
+`make route` and so on restart from the one that changed), and
+`FLOW_THREADS` pins the thread count (8 unless set).
+
+`make handoff` writes the hand-off views of the finished run into
+`build/handoff`: the GDS, an abstract LEF, one timing model per corner
+(`bte_slow.lib`, `bte_fast.lib`, each written in an OpenROAD session with
+that corner alone, from the functional constraints without the input driving
+cell), the parasitics extracted with the kit's one set of extraction rules,
+the netlist with and without supply pins, the SDC of each mode, the UPF and
+the pin-order file. The interface SDC sources the sign-off command's
+`sdc.tcl` for the mean clock arrival, so an integration without that command
+replaces those lines with its own reference.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit `1eacca0`, the last commit that changes `rtl/`.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message.
+
+The outline is fixed in `flow/settings.tcl` (`core_rows 348`), from the
+frozen netlist's placed cell area: a core of 2630.88 x 1315.44 um (348 rows
+of 3.78 um, 2:1, long edge south) and a die of 2691.36 x 1345.68 um with
+30.24 um margins east and west and 15.12 um north and south. Core area is
+3,460,765 um2 and die area 3,621,709 um2. Standard cells at the size of their
+scan twins (794,361 um2) and the twelve SRAMs (1,010,481 um2) fill 52.2% of the
+core, within one point of the specification's 53%, which the floorplan check
+in CI holds; 344 rows, the next size that keeps the core 2:1 on the site grid,
+would give 53.4%.
