@@ -15,8 +15,8 @@ foreach {layer adjustment} $route_adjustments {
 # routed wires in place: leaf buffers for early port registers, then the resizer. Only the new and resized cells
 # are legalized (the others are locked), the nets of every cell that was added, resized or moved lose their wires,
 # and the global and detailed routers route those nets again. The round ends with antenna repair, extraction, and
-# the figures on the new parasitics; up to eco_rounds rounds run. The stage writes eco.odb in every case, so that
-# finishing always starts from it.
+# the figures on the new parasitics; up to eco_rounds rounds run, and a round that leaves more negative slack than
+# the one before is dropped. The stage writes eco.odb in every case, so that finishing always starts from it.
 foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
 # scan_en and test_mode are free in the flow's constraints but held by case analysis in every sign-off mode: paths
 # from them are not repaired here.
@@ -61,8 +61,20 @@ proc eco_status {report label} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0 || $early > $::port_trim_window}]
 }
 
+# A round's score is its total negative setup and hold slack over both corners, in ns.
+proc eco_score {} {
+  set total 0.0
+  foreach {corner check} {slow max slow min fast min} {
+    set total [expr {$total + [sta::total_negative_slack -corner $corner -$check]}]
+  }
+  return $total
+}
+
 set report [open $out/eco_timing.txt w]
 set due [eco_status $report "before the ECO"]
+set best_score [eco_score]
+set best_round 0
+write_db $out/eco.odb
 set rounds 0
 while {$due && $rounds < $eco_rounds} {
   incr rounds
@@ -120,14 +132,25 @@ while {$due && $rounds < $eco_rounds} {
   }
   check_antennas -report_file $out/eco_antennas.txt
 
-  write_db $out/eco.odb
-  write_extracted_parasitics $out eco
-  foreach corner {slow fast} { read_spef -corner $corner $out/eco_$corner.spef }
+  write_db $out/eco_round$rounds.odb
+  write_extracted_parasitics $out eco_round$rounds
+  foreach corner {slow fast} { read_spef -corner $corner $out/eco_round${rounds}_$corner.spef }
   set due [eco_status $report "after round $rounds"]
+
+  # A round that leaves more negative slack than the best so far is dropped, and the rounds end: its fixes to
+  # one miss cost more elsewhere (rerouted nets, delay cells on near-critical paths).
+  set score [eco_score]
+  puts $report [format "round %d: negative slack in all %.3f ns, best so far %.3f ns" $rounds $score $best_score]
+  if {$score < $best_score} {
+    puts $report "round $rounds dropped; eco.odb keeps round $best_round"
+    break
+  }
+  file copy -force $out/eco_round$rounds.odb $out/eco.odb
+  set best_score $score
+  set best_round $rounds
 }
 if {$rounds == 0} {
   puts $report "ECO not needed: setup, hold, slew, capacitance and port clock arrivals are met"
-  write_db $out/eco.odb
 }
 close $report
 puts [string trimright [read [set file [open $out/eco_timing.txt]]]]
