@@ -7,20 +7,25 @@ set block [ord::get_db_block]
 # Plain fill cells only: the kit's decap cells break the Metal1 spacing rule beside routed wires.
 filler_placement $fill_cells
 
-# Fill that reaches from one power region into the other, or into the gap between them, is taken out again: each
-# corner of a fill cell, taken one database unit inside, must lie in a box of the same region (a region's boxes
-# meet edge to edge).
-proc region_of_point {x y} {
+# Fill that reaches from one power region into the other, or into the gap between them, is taken out again. Fill
+# that spans two boxes of one region (the switched column above the west block meets the main switched box) is
+# legal for the wells but not for the placement check, which wants each cell inside one box: it is split into
+# one-site fill cells. Corners are taken one database unit inside the cell.
+proc boxes_of_point {x y} {
+  set found {}
   foreach region [[ord::get_db_block] getRegions] {
     foreach boundary [$region getBoundaries] {
       if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
-        return [$region getName]
+        lappend found [list [$region getName] [$boundary xMin] [$boundary yMin]]
       }
     }
   }
-  return none
+  return $found
 }
 set removed 0
+set split 0
+set single [[ord::get_db] findMaster [lindex $fill_cells end]]
+set site_dbu [$single getWidth]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} { continue }
   set box [$inst getBBox]
@@ -28,12 +33,28 @@ foreach inst [$block getInsts] {
   set y0 [expr {[$box yMin] + 1}]
   set x1 [expr {[$box xMax] - 1}]
   set y1 [expr {[$box yMax] - 1}]
-  set regions [lsort -unique [list [region_of_point $x0 $y0] [region_of_point $x1 $y0] [region_of_point $x0 $y1] [region_of_point $x1 $y1]]]
-  if {[llength $regions] > 1 || $regions eq "none"} {
-    odb::dbInst_destroy $inst
+  set corners [lsort -unique [concat [boxes_of_point $x0 $y0] [boxes_of_point $x1 $y0] [boxes_of_point $x0 $y1] [boxes_of_point $x1 $y1]]]
+  set regions [lsort -unique [lmap corner $corners { lindex $corner 0 }]]
+  if {[llength $corners] == 1} { continue }
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set xmin [$box xMin]
+  set xmax [$box xMax]
+  set ymin [$box yMin]
+  odb::dbInst_destroy $inst
+  if {[llength $regions] != 1} {
     incr removed
+    continue
   }
+  for {set x $xmin} {$x < $xmax} {incr x $site_dbu} {
+    set piece [odb::dbInst_create $block $single ${name}_[expr {($x - $xmin) / $site_dbu}]]
+    $piece setOrient $orient
+    $piece setLocation $x $ymin
+    $piece setPlacementStatus PLACED
+  }
+  incr split
 }
+puts "FILL SPLIT AT REGION BOXES $split"
 puts "FILL ACROSS DOMAIN BOUNDARIES REMOVED $removed"
 assign_domains
 connect_supplies
