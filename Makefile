@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 MEASURE = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(FLOW_BUILD)/stage_times.txt
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/bte_flow.sdc flow/bte_interface.sdc
 
-PICTURE_STAGE ?= detail
+PICTURE_STAGE ?= final
 
 .PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 

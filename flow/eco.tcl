@@ -84,7 +84,9 @@ while {$due && $rounds < $eco_rounds} {
   }
   global_route -start_incremental
 
-  # Port registers whose clock comes early get leaf buffers first, since the repairs below time against them.
+  # Clock buffers over the fanout limit are split, and port registers whose clock comes early get leaf buffers,
+  # before the repairs below time against the clock.
+  puts $report "round $rounds: clock buffers split [split_clock_fanout $cts_cluster_size]"
   puts $report "round $rounds: port clock trim buffers [trim_port_clocks eco$rounds $port_trim_window]"
 
   # Routed wires load some drivers past their Liberty limits (long nets to the SRAMs), so slew, capacitance and

@@ -416,3 +416,46 @@ proc repair_antennas_in_domains {} {
   check_placement -verbose
   connect_supplies
 }
+
+# CLOCK FANOUT
+# The tree builder can give a root buffer more loads than Liberty's fanout limit (16 on one branch-metric pin
+# gate). Each clock buffer over the limit gets a twin of the same size on the same input, placed beside it, which
+# takes the loads of the east half; both nets lose their wires, if routed, so that the router joins them again.
+# Returns the number of buffers split.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} { continue }
+    set output [lindex [lmap it [$inst getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
+    set input [lindex [lmap it [$inst getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }] 0]
+    if {$output eq "" || $input eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { continue }
+    set net [$output getNet]
+    set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] && [[[$it getInst] getMaster] getName] ne $::antenna_diode ? $it : [continue]} }]
+    if {[llength $loads] <= $limit} { continue }
+    set ordered [lsort -integer -index 1 [lmap it $loads { list $it [[$it getBBox] xMin] }]]
+    set moved [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $entry 0 }]
+    set twin [odb::dbInst_create $block $master clksplit_[llength [$block getInsts]]]
+    set twin_net [odb::dbNet_create $block [$twin getName]_net]
+    $twin_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $twin setOrient [$inst getOrient]
+    $twin setLocation [expr {$x + [$master getWidth]}] $y
+    $twin setPlacementStatus PLACED
+    foreach it [$twin getITerms] {
+      if {[$it isInputSignal]} { $it connect [$input getNet] }
+      if {[$it isOutputSignal]} { $it connect $twin_net }
+    }
+    foreach it $moved {
+      $it disconnect
+      $it connect $twin_net
+    }
+    foreach wired [list $net [$input getNet]] {
+      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+    }
+    puts [format "CLOCK FANOUT %s had %d loads, %d moved to %s" [$inst getName] [llength $loads] [llength $moved] [$twin getName]]
+    incr split
+  }
+  return $split
+}
