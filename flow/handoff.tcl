@@ -2,8 +2,9 @@
 # Writes the views that chip integration takes from the finished block into $HANDOFF_DIR. With HANDOFF_CORNER set,
 # the session loads that corner's Liberty alone and writes the block's timing model for it: with several corners
 # loaded, a model gets the slow corner's clock-to-output at the fast corner too. Without it, the session writes the
-# abstract LEF and the extracted parasitics (the kit's one set of extraction rules).
+# abstract LEF and the extracted parasitics: bte.spef, and bte_slow.spef and bte_fast.spef for the corners.
 source flow/settings.tcl
+source flow/extract.tcl
 set out $::env(FLOW_BUILD)
 set dir $::env(HANDOFF_DIR)
 set_thread_count $thread_count
@@ -15,7 +16,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   read_liberty $platform_dir/lib/[dict get $cell_libs $corner]
   foreach master [list $buffer_sram $metric_sram] { read_liberty [sram_view $master lib $sram_corner] }
   read_db $out/final.odb
-  read_spef $dir/bte.spef
+  read_spef $dir/bte_$corner.spef
   # The model is written from the functional mode's constraints without the driving cell, which it would
   # otherwise count into every arc; the integration side sets its own drivers.
   read_sdc flow/bte_func.sdc
@@ -28,8 +29,6 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   read_lef $cell_lef
   read_db $out/final.odb
   write_abstract_lef -bloat_occupied_layers $dir/bte.lef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $dir/bte.spef
+  write_extracted_parasitics $dir bte
   puts "HANDOFF lef $dir/bte.lef spef $dir/bte.spef"
 }

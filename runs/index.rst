@@ -1,13 +1,16 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole block, at the commit named. Slack
-is at the slow corner with placement parasitics, 5% derates and 0.26 ns of
-setup uncertainty, before the clock tree (ideal clocks). Hold is the worse of
-the fast and slow corners. Overflow is the detail stage's global-route
-estimate, cut off after ten extra iterations. No run has reached detailed
-routing yet, so there is no DRC count. Runs r07 and r09 give their slack after the
-clock tree, with propagated clocks.
+Each row is one run of the flow on the whole block, at the commit named. Up to
+run r09, slack is at the slow corner with placement parasitics, 5% derates and
+0.26 ns of setup uncertainty, before the clock tree (ideal clocks); r07 and r09
+give it after the tree, with propagated clocks. From r10 on, slack is the
+routed one, extracted with the kit's rules (slow corner at 1.12 times the
+capacitance); r12's comes from the sign-off run. Hold is the worse of the fast
+and slow corners. Overflow is global routing's. The DRC count is the sign-off
+KLayout decks' markers. Each run's record (``rNN_*.rst``) gives the tool's own
+lines, the diagnosis and the fix that followed. ``signoff.csv`` holds the
+figures of the whole sign-off run r12, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,7 @@ clock tree, with propagated clocks.
      - TNS (ns)
      - Hold (ns)
      - Overflow
+     - DRC
      - Cells
      - Cell area (um2)
      - Utilization
@@ -30,6 +34,7 @@ clock tree, with propagated clocks.
      - n/a
      - n/a
      - n/a
+     - not run
      - 33,578
      - 579,685
      - n/a
@@ -41,6 +46,7 @@ clock tree, with propagated clocks.
      - -1,832.9
      - +0.031
      - 9,324
+     - not run
      - 45,209
      - about 650,000
      - 52.9%
@@ -52,6 +58,7 @@ clock tree, with propagated clocks.
      - -161.7
      - +0.033
      - not read
+     - not run
      - not counted
      - 794,223 before repair
      - 52.1%
@@ -63,6 +70,7 @@ clock tree, with propagated clocks.
      - -61.9
      - +0.030
      - not read
+     - not run
      - not counted
      - not counted
      - 52.1%
@@ -74,6 +82,7 @@ clock tree, with propagated clocks.
      - -3.58
      - +0.030
      - not read
+     - not run
      - 52,914
      - 847,938
      - 52.1%
@@ -85,6 +94,7 @@ clock tree, with propagated clocks.
      - -0.040
      - +0.033
      - not read
+     - not run
      - 52,925
      - 848,161
      - 52.1%
@@ -96,6 +106,7 @@ clock tree, with propagated clocks.
      - -0.402
      - +0.021
      - 7,898
+     - not run
      - not counted
      - not counted
      - 52.1%
@@ -107,6 +118,7 @@ clock tree, with propagated clocks.
      - 0.000
      - +0.033
      - 0
+     - not run
      - not counted
      - not counted
      - 52.1%
@@ -118,10 +130,47 @@ clock tree, with propagated clocks.
      - 0.000
      - +0.030
      - 0
+     - not run
      - not counted
      - not counted
      - 52.1%
      - clock tree on the closed placement
+   * - r10
+     - trial, see record
+     - GDS and sign-off
+     - not valid (161 clock nets unannotated)
+     - not valid
+     - not valid
+     - 0
+     - 45 (NW.b)
+     - not counted
+     - not counted
+     - 52.1%
+     - first routed trial
+   * - r11
+     - ``80db7e0``
+     - detailed route, ECO trial
+     - -2.768 routed; -1.692 after one ECO round
+     - -32.577
+     - -0.124
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - 52.2%
+     - first make signoff
+   * - r12
+     - ``c2ed204``
+     - GDS and whole sign-off
+     - -0.317
+     - -3.959
+     - -0.017
+     - 0
+     - 0
+     - 55,814
+     - 894,592
+     - 52.2%
+     - first whole sign-off
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

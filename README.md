@@ -9,40 +9,55 @@ and streams the burst to the detector with its estimate record. The block is
 flat, in IHP SG13G2 at 115 MHz, with twelve SRAMs, and its estimator sits on a
 switched supply behind clamps.
 
-![Placed layout](doc/layout.png)
+![Finished layout of run r12](doc/layout.png)
 
-**Status: not signed off.** The RTL, the testbench, the reference model and
-the flow through the clock tree are complete. Setup and hold are met at both
-corners after the tree, and global routing finds no overflow. Detailed
-routing, GDS and the whole sign-off run have not been completed yet, so no
-figure below rests on a routed or extracted layout. Every open sign-off item
-is listed in `signoff/pending`.
+**Status: not signed off.** The flow runs from RTL to GDS, and the first whole
+sign-off run (run r12, flow of commit `c2ed204`) gives `SIGNOFF FAIL` with four
+classes of misses, each listed with its figure in `signoff/pending`: setup
+-0.317 ns and hold -0.017 ns at the worst corners, slew and capacitance on 77
+and 32 pins plus one clock buffer over the fanout limit, one clock pin at
+183.5 ps of slew, and static IR drop of 2.62% on VDD (1.62% on VDD_SW and VSS)
+against 1.6%. DRC, LVS, routing, antennas, equivalence, gate-level simulation,
+crossings, power and the rest pass. The remaining items of that run's verdict
+were rows of `signoff/pending` written before routing existed, under which
+nothing failed; those rows are gone. The RTL is frozen (below). The commits
+after `c2ed204` (best ECO round, clock fanout split, electrical repair margin
+before routing) have not yet been through a whole run.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there. "Placed" means detailed placement with placement parasitics and ideal
-clocks.
+there. Routed figures are sign-off's (run r12), with the kit's extraction rules
+at the slow (1.08 V, 125 C, 1.12 times the capacitance), typical and fast
+(1.32 V, -40 C, 0.88 times) corners.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | placed setup WNS +0.008 ns, TNS 0 at slow 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty; +0.002 ns after the clock tree | runs r08 (`1ac10d3`) and r09 (`95a0a24`) |
-| Hold, slow and fast | 0 ns with 50 ps uncertainty | after the tree +0.073 ns slow, +0.030 ns fast | run r09 |
-| Trellis loop | one cycle | placed +0.02 ns | run r08 |
-| SRAM read paths | one cycle after clock-to-output | placed +1.32 ns (512x32), +2.32 ns (256x64) | run r08 |
-| SRAM clock against its read registers | 0.2 ns | 10 of 12 within; branch-metric pair 0 at 0.32 ns | run r09 |
-| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.325 ns slow, 0.195 ns fast | run r09 |
-| Global routing | no overflow | 0 after the tree | run r09 |
-| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode; early sign-off of sdc, constrained, exceptions passes | CI, `signoff --early` |
+| Core clock | 115 MHz (8.695 ns) | routed setup WNS -0.317 ns, TNS -3.959 ns at the slow corner (24 of 12,581 endpoints); met at typical (+1.96 ns) and fast | run r12, sign-off |
+| Hold, every corner | 0 ns with 50 ps uncertainty | -0.017 ns at the fast corner (3 endpoints, `scan_in[6]` to a scan data pin); +0.064 ns slow | run r12, sign-off |
+| Trellis loop | one cycle | placed +0.01 ns | run r12, detail stage |
+| SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.27 ns (256x64) | run r12, detail stage |
+| SRAM clock against its read registers | 0.2 ns | every SRAM within 0.151 ns after routing | run r12, route stage (`route_sram_skew.txt`) |
+| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.250 ns slow, 0.162 ns typical, 0.134 ns fast | run r12, sign-off |
+| Clock slew | 150 ps at the typical corner | 183.5 ps on 1 of 5,958 clock pins | run r12, sign-off |
+| Global routing | no overflow | 0 (4.44 m of wire) | run r12 |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS matches (SRAMs as black boxes) | run r12, sign-off |
+| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r12, sign-off `constrained` |
 | Throughput | one burst per 560 cycles | 530 cycles (`FIGURE burst_cycles`) | bench run `test=workload` |
-| Static IR drop | 2% at 1.25 times full load (1.6% at full load) | not measured: no routed database | open |
-| Nets leaving the switched domain without a clamp | 0 | 0 on the placed netlist | `tests/check_isolation.py`, CI |
-| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes on the synthesized netlist; final netlist not yet built | `tests/xsim_power` |
-| Utilization | 53% | 52.1% | run r08 |
-| Placed cells | about 31,000 (ceiling 62,000) | 52,874, of which 6,888 tie cells | run r08 |
-| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops, all shift through | `tests/scan_shift`, placed netlist, CI |
-| Coverage | 90% lines and branches | passes | CI, `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants`, CI |
+| Power | | 70.25 mW on the workload, typical corner | run r12, sign-off |
+| Static IR drop | 1.6% at the workload's power | VDD 2.62%, VDD_SW 1.616%, VSS 1.620% | run r12, sign-off |
+| Nets leaving the switched domain without a clamp | 0 | 0 on the final netlist | `tests/check_isolation.py`, run r12 |
+| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r12 |
+| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r12 |
+| Utilization | 53% | 52.2% (placed scan netlist) | run r12, floorplan check |
+| Cells | about 31,000 (ceiling 62,000) | 55,814 after routing (894,592 um2), fill aside | run r12 |
+| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r12 |
+| Coverage | 90% lines and branches | 99.63% lines, 99.05% branches | sign-off `coverage`, CI |
+| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off `mutants`, CI |
+
+The surviving mutant holds a branch-word bit of slot 1 in a collector at 1: the
+trellis reads only slots 0 and 2, since the arithmetic makes slots 1 and 3
+equal to them, so no test can observe it.
 
 ## Layout of the repository
 
@@ -71,18 +86,25 @@ The test command, which CI runs through `.ci/run`, is:
 `make ci` runs the model's self-checks, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement and
 legalization (`make flow-ci`) with the floorplan and scan check, the check's
-self-test on broken inputs, `signoff run --early` on the placed database, the
+self-test on broken inputs, the check of the sign-off configuration's power
+taps against the grid and its self-test, `signoff run --early` on the placed
+database, the
 isolation count on the placed netlist, the four-state reset simulation of the
 synthesized netlist, and the self-tests of the project's own checks. It takes
-about 17 minutes on 15 cores.
+about 18 minutes on 15 cores.
 
 `make signoff` rebuilds every stage from an empty `build/flow`: synthesis,
 floorplan, scan, power grid, placement, detailed placement with repair, the
-clock tree (`flow/cts.tcl`), routing (`flow/route.tcl`), finishing
-(`flow/finish.tcl`) and GDS (`flow/gds.py`). It then runs the whole sign-off,
-`signoff run signoff/bte.toml`, in all three modes, and the project's own
-checks on the final netlist (`make own-checks NETLIST=build/flow/final.v`).
-The target fails when either fails. Stages save a database each (`make cts`,
+clock tree (`flow/cts.tcl`), routing (`flow/route.tcl`), the ECO on the routed
+database (`flow/eco.tcl`: leaf buffers for early port registers, then repair of
+slew, capacitance, hold and setup on extracted parasitics, in up to two
+rounds), finishing (`flow/finish.tcl`) and GDS (`flow/gds.py`). It then runs
+the whole sign-off, `signoff run signoff/bte.toml`, in all three modes, and the
+project's own checks on the final netlist (`make own-checks NETLIST=build/flow/final.v`).
+The target fails when either fails. `make signoff SIGNOFF_FLAGS=--record`
+also renews `runs/signoff.csv`. The flow takes about 2 hours at 8 threads
+(run r12: routing 39 minutes, the ECO 45) and the sign-off run about 50 minutes,
+most of it the KLayout DRC deck. Stages save a database each (`make cts`,
 `make route` and so on restart from the one that changed), and
 `FLOW_THREADS` pins the thread count (8 unless set).
 
@@ -90,8 +112,8 @@ The target fails when either fails. Stages save a database each (`make cts`,
 `build/handoff`: the GDS, an abstract LEF, one timing model per corner
 (`bte_slow.lib`, `bte_fast.lib`, each written in an OpenROAD session with
 that corner alone, from the functional constraints without the input driving
-cell), the parasitics extracted with the kit's one set of extraction rules,
-the netlist with and without supply pins, the SDC of each mode, the UPF and
+cell), the parasitics extracted with the kit's extraction rules (nominal, and
+the slow and fast corners at 1.12 and 0.88 times the capacitance), the netlist with and without supply pins, the SDC of each mode, the UPF and
 the pin-order file. The interface SDC sources the sign-off command's
 `sdc.tcl` for the mean clock arrival, so an integration without that command
 replaces those lines with its own reference.
