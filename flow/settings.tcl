@@ -75,10 +75,11 @@ set host_chain 9
 # PLACEMENT AND REPAIR
 set place_density 0.60
 set hold_margin 0.03
-# Routed nets of several hundred um came out with up to 1.6 times the placement estimate's capacitance (run r11),
-# so slew and capacitance are repaired before routing with this margin, in percent of the Liberty limits.
-set repair_margin 40
-set eco_hold_margin 0.02      ;# on extracted parasitics, which sign-off reads alike
+# Margin of the electrical repair before routing, in percent of the Liberty limits. Routed nets of several hundred
+# um came out with up to 1.6 times the placement estimate's capacitance (run r11); run r13 tried 40, and the
+# ECO on extracted parasitics repairs what routing leaves instead.
+set repair_margin 0
+set eco_hold_margin 0.05      ;# run r12: the flow read +0.018 ns of hold where sign-off read -0.017 ns
 set eco_rounds 2
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}
