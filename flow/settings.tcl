@@ -76,10 +76,10 @@ set host_chain 9
 set place_density 0.60
 set hold_margin 0.03
 # Margin of the electrical repair before routing, in percent of the Liberty limits. Routed nets of several hundred
-# um came out with up to 1.6 times the placement estimate's capacitance (run r11); run r13 tried 40, and the
-# ECO on extracted parasitics repairs what routing leaves instead.
-set repair_margin 0
-set eco_hold_margin 0.05      ;# run r12: the flow read +0.018 ns of hold where sign-off read -0.017 ns
+# um came out with up to 1.6 times the placement estimate's capacitance (run r11); with 40, run r13 ended with 60
+# slew and 11 capacitance misses at sign-off, against 77 and 32 in run r12 without a margin.
+set repair_margin 40
+set eco_hold_margin 0.08      ;# sign-off read hold 0.035 ns (r12) and 0.075 ns (r13) below the flow
 set eco_rounds 2
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}

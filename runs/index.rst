@@ -171,6 +171,18 @@ figures of the whole sign-off run r12, written by ``signoff run --record``.
      - 894,592
      - 52.2%
      - first whole sign-off
+   * - r13
+     - ``10e712e``, ECO at ``0ab70fa``
+     - GDS and whole sign-off
+     - -0.308
+     - -1.333
+     - -0.065
+     - 0
+     - 0
+     - 55,899
+     - 899,605
+     - 52.2%
+     - electrical margin and the ECO's best round
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

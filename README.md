@@ -11,25 +11,28 @@ switched supply behind clamps.
 
 ![Finished layout of run r12](doc/layout.png)
 
-**Status: not signed off.** The flow runs from RTL to GDS, and the first whole
-sign-off run (run r12, flow of commit `c2ed204`) gives `SIGNOFF FAIL` with four
-classes of misses, each listed with its figure in `signoff/pending`: setup
--0.317 ns and hold -0.017 ns at the worst corners, slew and capacitance on 77
-and 32 pins plus one clock buffer over the fanout limit, one clock pin at
-183.5 ps of slew, and static IR drop of 2.62% on VDD (1.62% on VDD_SW and VSS)
-against 1.6%. DRC, LVS, routing, antennas, equivalence, gate-level simulation,
-crossings, power and the rest pass. The remaining items of that run's verdict
-were rows of `signoff/pending` written before routing existed, under which
-nothing failed; those rows are gone. The RTL is frozen (below). The commits
-after `c2ed204` (best ECO round, clock fanout split, electrical repair margin
-before routing) have not yet been through a whole run.
+**Status: not signed off.** The flow runs from RTL to GDS, and two whole
+sign-off runs judged the layout in all three modes. Run r12 (flow of commit
+`c2ed204`, figures recorded in `runs/signoff.csv`) and run r13 (`10e712e`, its
+ECO at `0ab70fa`) leave the same four classes of misses open, each listed with
+its figures in `signoff/pending`: setup (-0.317 ns in r12, -0.308 ns
+in r13, at the slow corner) and hold (-0.017 ns, -0.065 ns at the fast corner),
+slew and capacitance on routed nets (77 and 32 pins in r12, 60 and 11 in r13),
+one clock pin at 177 to 184 ps of slew against 150 ps, and static IR drop of
+2.6 to 2.9% on VDD against 1.6%. DRC, LVS, routing, antennas, equivalence,
+gate-level simulation, crossings, power and the rest pass, and the own checks
+pass on both final netlists. Run r13's verdict is `SIGNOFF FAIL` through the
+record check alone: its power, 71.7 mW, lies 2.1% above the 70.2 mW recorded
+from run r12. The RTL is frozen (below). The committed flow
+differs from run r13's in two untried settings (the clock fanout split after the
+tree and an ECO hold margin of 0.08 ns) and has not been through a whole run.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there. Routed figures are sign-off's (run r12), with the kit's extraction rules
-at the slow (1.08 V, 125 C, 1.12 times the capacitance), typical and fast
-(1.32 V, -40 C, 0.88 times) corners.
+there; run r13's are in its record. Routed figures are sign-off's (run r12),
+with the kit's extraction rules at the slow (1.08 V, 125 C, 1.12 times the
+capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
