@@ -27,7 +27,10 @@ Supplies
 
 Each rail enters the block through five taps on TopMetal1, which must lie under
 the chip's TopMetal2 straps. The tap coordinates are written by the power-grid
-stage of the flow and are the feed points for the block's IR-drop figure. The
+stage of the flow and are the feed points for the block's IR-drop figure.
+Each tap feeds about a fifth of its rail's TopMetal1 strap length, so ``VDD``
+has two taps in the west block and three on the south strip, and ``VDD_SW``
+and ``VSS`` have theirs near the middle of the core's height. The
 block's grid uses Metal5 and TopMetal1 only, so the chip may route over it on
 TopMetal2 and above.
 

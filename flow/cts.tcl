@@ -19,8 +19,10 @@ foreach sram $srams {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load -repair_clock_nets
-# A buffer that the tree builder gave more loads than the fanout limit is split in two.
+# A buffer that the tree builder gave more loads than the fanout limit is split in two, and registers that it hung
+# on trunk nets move to leaf buffers.
 split_clock_fanout $cts_cluster_size
+hang_trunk_registers $cts_cluster_size $cts_buffer_distance
 
 # The tree builder's latency balancing misjudges the branches behind the domain gate and the unit gates (its
 # delay buffers left them up to 2 ns apart), so its delay buffers are removed here and the branches are padded by

@@ -87,11 +87,14 @@ while {$due && $rounds < $eco_rounds} {
   # Clock buffers over the fanout limit are split, and port registers whose clock comes early get leaf buffers,
   # before the repairs below time against the clock.
   puts $report "round $rounds: clock buffers split [split_clock_fanout $cts_cluster_size]"
+  puts $report "round $rounds: registers moved off trunk nets [hang_trunk_registers $cts_cluster_size $cts_buffer_distance]"
   puts $report "round $rounds: port clock trim buffers [trim_port_clocks eco$rounds $port_trim_window]"
 
   # Routed wires load some drivers past their Liberty limits (long nets to the SRAMs), so slew, capacitance and
-  # fanout are repaired first. Then hold with a small margin, and setup, which must not undo it.
+  # fanout are repaired first, and drivers that the resizer leaves over a limit get a buffer. Then hold with a
+  # small margin, and setup, which must not undo it.
   repair_design
+  puts $report "round $rounds: weak drivers buffered [buffer_weak_drivers $weak_driver_buffer $out/eco_violators_round$rounds.txt]"
   repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
   repair_timing -setup -repair_tns 100 -match_cell_footprint
   assign_domains

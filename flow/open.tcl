@@ -438,3 +438,119 @@ proc split_clock_fanout {limit} {
   }
   return $split
 }
+
+# WEAK DRIVERS
+# A small gate or a delay cell that drives a routed net across an SRAM row, where no repeater can stand, stays over
+# its slew or capacitance limit after repair_design (4.4 ns of slew against 2.5 ns in run r13). The driver of each
+# net that the routed parasitics still show over a limit gets a buffer beside it, which takes all of the net's loads.
+# Clock nets and nets driven from ports are left alone. Returns the number of buffers.
+proc buffer_weak_drivers {buffer_cell report_file} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} { error "no cell $buffer_cell" }
+  report_check_types -max_slew -max_capacitance -violators > $report_file
+  set nets [dict create]
+  set file [open $report_file]
+  while {[gets $file line] >= 0} {
+    if {![string match *VIOLATED* $line]} { continue }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "unread line in $report_file: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "pin $name of $report_file not found" }
+    set net [$pin net]
+    if {$net ne "NULL"} { dict set nets [sta::sta_to_db_net $net] $net }
+  }
+  close $file
+  set inserted 0
+  dict for {db_net net} $nets {
+    if {[$db_net getSigType] ne "SIGNAL"} { continue }
+    set ports [$db_net getBTerms]
+    if {[llength [lmap bterm $ports { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]]} { continue }
+    set drivers [lmap it [$db_net getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }]
+    if {[llength $drivers] != 1} { continue }
+    set driver [[lindex $drivers 0] getInst]
+    set loads [lmap it [$db_net getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+
+    # A net from the switched domain into always-on cells reaches them only through its clamp, so it gets no
+    # buffer that would join the always-on group.
+    if {[domain_group $driver] eq "switched" && [llength $ports] + [llength [lmap it $loads {
+          expr {[domain_group [$it getInst]] ne "switched" ? $it : [continue]} }]]} { continue }
+
+    # insert_buffer stops this OpenROAD with a segmentation fault while naming the buffer, so the buffer is
+    # made here: the driver keeps the net up to the buffer, and a new net carries the loads.
+    set buffer [odb::dbInst_create $block $master weak_driver_[llength [$block getInsts]]]
+    set load_net [odb::dbNet_create $block [$buffer getName]_net]
+    lassign [$driver getLocation] x y
+    $buffer setOrient [$driver getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach it $loads {
+      $it disconnect
+      $it connect $load_net
+    }
+    foreach bterm $ports { $bterm connect $load_net }
+    foreach it [$buffer getITerms] {
+      if {[$it isInputSignal]} { $it connect $db_net }
+      if {[$it isOutputSignal]} { $it connect $load_net }
+    }
+    if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+    incr inserted
+  }
+  return $inserted
+}
+
+# REGISTERS ON TRUNK NETS
+# The tree builder hangs a few registers on nets that also feed leaf buffers. Such a net can run across an SRAM row
+# (177 ps of slew at one register's clock pin, typical corner, run r13), and the register is clocked a buffer
+# early. Each such register that stands farther than reach (um) from the net's driver moves to the nearest leaf
+# buffer on the same net that has room under the fanout limit, and both nets lose their wires, if routed. Returns
+# the number of registers moved.
+proc hang_trunk_registers {limit reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set buffers {}
+    set registers {}
+    set source ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set source [$it getInst] }
+      if {![$it isInputSignal]} { continue }
+      set master [[$it getInst] getMaster]
+      if {[string match clkbuf_leaf_* [[$it getInst] getName]]} {
+        lappend buffers [$it getInst]
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        continue
+      } elseif {![$master isBlock] && [$master getName] ne $::antenna_diode && [$master getName] ne $::clock_gate_cell} {
+        lappend registers $it
+      }
+    }
+    if {![llength $buffers] || ![llength $registers] || $source eq ""} { continue }
+    lassign [$source getLocation] source_x source_y
+    foreach it $registers {
+      lassign [[$it getInst] getLocation] x y
+      if {abs($x - $source_x) + abs($y - $source_y) <= $reach} { continue }
+      set nearest ""
+      foreach buffer $buffers {
+        set output [lindex [lmap term [$buffer getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        set leaf [$output getNet]
+        if {$leaf eq "NULL" || [llength [$leaf getITerms]] - 1 >= $limit} { continue }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+      }
+      if {$nearest eq ""} { continue }
+      set leaf [lindex $nearest 1]
+      $it disconnect
+      $it connect $leaf
+      foreach wired [list $net $leaf] {
+        if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+      }
+      puts [format "TRUNK REGISTER %s moved from %s to %s" [[$it getInst] getName] [$net getName] [$leaf getName]]
+      incr moved
+    }
+  }
+  return $moved
+}

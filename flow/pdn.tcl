@@ -69,17 +69,86 @@ dict for {column segments} $shapes {
 }
 puts "STRAP BRIDGES $bridges"
 
+# RAIL VIAS
+# The generator leaves out the via stack where a rail meets a strap of its own net on a region's edge or on an SRAM
+# halo's edge, and puts none under the bridges, so those rails were fed from their ends only (21 mV of drop in run
+# r13). Each missing stack is copied from one that the generator made.
+set m1 [[ord::get_db_tech] findLayer Metal1]
+set stack_half [dbu 0.63]
+foreach name {VDD VDD_SW VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set rails {}
+  set stacks [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set xc [expr {([$box xMin] + [$box xMax]) / 2}]
+      set yc [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend stacks $xc,$yc $box
+      } elseif {[$box getTechLayer] eq $tm1} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $swire]
+      } elseif {[$box getTechLayer] eq $m1 && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [$box xMax] $yc]
+      }
+    }
+  }
+  set template {}
+  dict for {centre boxes} $stacks {
+    if {[llength $boxes] < 6} { continue }
+    lassign [split $centre ,] xc yc
+    foreach box $boxes {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bbox [$via getBBox]
+        lappend template [list via $via [expr {[$box xMin] - [$bbox xMin] - $xc}] [expr {[$box yMin] - [$bbox yMin] - $yc}]]
+      } else {
+        lappend template [list pad [$box getTechLayer] [expr {[$box xMin] - $xc}] [expr {[$box yMin] - $yc}] \
+          [expr {[$box xMax] - $xc}] [expr {[$box yMax] - $yc}]]
+      }
+    }
+    break
+  }
+  if {$template eq {}} { error "$name has no complete via stack to copy" }
+  set added 0
+  foreach strap $straps {
+    lassign $strap x0 x1 y0 y1 swire
+    set xc [expr {($x0 + $x1) / 2}]
+    foreach rail $rails {
+      lassign $rail rail_x0 rail_x1 yc
+      if {$rail_x0 > $x0 || $rail_x1 < $x1 || $yc - $stack_half < $y0 || $yc + $stack_half > $y1} { continue }
+      if {[dict exists $stacks $xc,$yc]} { continue }
+      foreach part $template {
+        if {[lindex $part 0] eq "via"} {
+          lassign $part kind via dx dy
+          odb::dbSBox_create $swire $via [expr {$xc + $dx}] [expr {$yc + $dy}] STRIPE
+        } else {
+          lassign $part kind layer dx0 dy0 dx1 dy1
+          odb::dbSBox_create $swire $layer [expr {$xc + $dx0}] [expr {$yc + $dy0}] [expr {$xc + $dx1}] [expr {$yc + $dy1}] DRCFILL
+        }
+      }
+      dict set stacks $xc,$yc {}
+      incr added
+    }
+  }
+  puts "RAIL VIAS $name $added"
+}
+
 # POWER SOURCES
-# Each rail takes five taps from the chip's TopMetal2 straps: at the middle of five of its TopMetal1 straps, spread
-# from west to east. Sign-off reads them as the rail's feed points.
+# Each rail takes five taps from the chip's TopMetal2 straps, at the middle of the longest segment of five of its
+# TopMetal1 straps. The straps are taken from west to east so that each tap feeds about a fifth of the rail's strap
+# length: VDD's L then gets taps in the west block as well as on the south strip (with five taps on the strip
+# alone, the west block's top dropped 2.9% in run r13).
 set sources [open $out/power_sources.toml w]
 puts $sources "\[power\]"
 foreach name {VDD VDD_SW VSS} {
   set longest [dict create]
+  set lengths [dict create]
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+      if {[$box isVia] || [$box getTechLayer] ne $tm1} { continue }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict incr lengths $x [$box getDY]
       if {![dict exists $longest $x] || [$box getDY] > [lindex [dict get $longest $x] 0]} {
         dict set longest $x [list [$box getDY] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
@@ -87,10 +156,20 @@ foreach name {VDD VDD_SW VSS} {
   }
   set straps [lsort -integer [dict keys $longest]]
   if {[llength $straps] < 5} { error "$name has [llength $straps] TopMetal1 straps, fewer than its five taps" }
+  set total 0
+  foreach x $straps { incr total [dict get $lengths $x] }
   set taps {}
-  for {set tap 0} {$tap < 5} {incr tap} {
-    set x [lindex $straps [expr {int(($tap + 0.5) * [llength $straps] / 5)}]]
-    lappend taps [format {["TopMetal1", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns [lindex [dict get $longest $x] 1]]]
+  set tapped {}
+  set tap 0
+  set sum 0
+  foreach x $straps {
+    incr sum [dict get $lengths $x]
+    while {$tap < 5 && $sum >= ($tap + 0.5) * $total / 5.0} {
+      if {$x in $tapped} { error "$name: two taps on the strap at [ord::dbu_to_microns $x] um" }
+      lappend tapped $x
+      lappend taps [format {["TopMetal1", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns [lindex [dict get $longest $x] 1]]]
+      incr tap
+    }
   }
   puts $sources "sources.$name = \[[join $taps {, }]\]"
 }

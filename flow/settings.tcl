@@ -81,6 +81,7 @@ set hold_margin 0.03
 set repair_margin 40
 set eco_hold_margin 0.08      ;# sign-off read hold 0.035 ns (r12) and 0.075 ns (r13) below the flow
 set eco_rounds 2
+set weak_driver_buffer sg13g2_buf_8
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set trellis_registers {u_sw.u_est.u_trellis.final_metrics*}
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] ;# pinned, so that runs repeat

@@ -115,9 +115,9 @@ reason = "test mode bypasses the reset synchronizers so that shifting resets not
 
 # POWER
 # The source lines below are generated: flow/pdn.tcl writes them to build/flow/power_sources.toml (five taps per
-# rail, at the middle of five TopMetal1 straps from west to east), and they are copied here unchanged.
+# rail, each feeding about a fifth of the rail's TopMetal1 strap length), and they are copied here unchanged.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 308.440, 45.600], ["TopMetal1", 837.640, 45.600], ["TopMetal1", 1366.840, 45.600], ["TopMetal1", 1896.040, 45.600], ["TopMetal1", 2425.240, 45.600]]
-sources.VDD_SW = [["TopMetal1", 308.440, 704.360], ["TopMetal1", 837.640, 704.360], ["TopMetal1", 1366.840, 704.360], ["TopMetal1", 1896.040, 704.360], ["TopMetal1", 2425.240, 704.360]]
+sources.VDD = [["TopMetal1", 81.640, 303.920], ["TopMetal1", 232.840, 303.920], ["TopMetal1", 535.240, 45.600], ["TopMetal1", 1366.840, 45.600], ["TopMetal1", 2274.040, 45.600]]
+sources.VDD_SW = [["TopMetal1", 384.040, 704.360], ["TopMetal1", 913.240, 704.360], ["TopMetal1", 1442.440, 704.360], ["TopMetal1", 1896.040, 704.360], ["TopMetal1", 2425.240, 704.360]]
 sources.VSS = [["TopMetal1", 270.640, 931.160], ["TopMetal1", 799.840, 704.360], ["TopMetal1", 1329.040, 704.565], ["TopMetal1", 1858.240, 704.360], ["TopMetal1", 2387.440, 704.360]]
