@@ -115,7 +115,7 @@ picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
 # Targets that the sign-off command does not measure, run on a netlist of the flow.
 NETLIST ?= $(FLOW_BUILD)/place.v
 own-checks: $(NETLIST)
-	python3 tests/check_isolation.py $(NETLIST)
+	python3 tests/check_isolation.py $(NETLIST) $(NETLIST:.v=.supplies)
 	tests/xsim_reset/run.sh $(NETLIST)
 	tests/xsim_power/run.sh $(NETLIST)
 	tests/scan_shift/run.sh $(NETLIST)
@@ -134,7 +134,7 @@ ci: model-test
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-power-sources check-power-sources-selftest
 	signoff run signoff/bte.toml --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_OUT)/ci-early
-	python3 tests/check_isolation.py $(FLOW_BUILD)/place.v
+	python3 tests/check_isolation.py $(FLOW_BUILD)/place.v $(FLOW_BUILD)/place.supplies
 	tests/xsim_reset/run.sh $(FLOW_BUILD)/synth.v
 	$(MAKE) own-selftests
 

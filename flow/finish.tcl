@@ -83,3 +83,4 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/final_pg.v
+write_supplies $out/final.supplies

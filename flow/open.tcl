@@ -95,6 +95,22 @@ proc connect_supplies {} {
   return $count
 }
 
+# The power net of every instance, one line each, for the isolation check.
+proc write_supplies {path} {
+  set file [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set supply none
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+        set supply [[$iterm getNet] getName]
+        break
+      }
+    }
+    puts $file "[string map {\\ {}} [$inst getName]] $supply"
+  }
+  close $file
+}
+
 # An instance's group, or for fill and other cells outside the groups, the region that holds its centre.
 proc domain_group {inst} {
   set group [$inst getGroup]
@@ -112,9 +128,16 @@ proc domain_group {inst} {
   return always_on_strip
 }
 
+# A clamp's data input, which stands on the switched side of the clamp.
+proc clamp_input {iterm} {
+  return [expr {[string match u_aon.u_clamp_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+}
+
 # Cells that the flow adds (ties, port, clock and repair buffers) join the switched group when every load they drive
-# is in it, and the always-on group otherwise: on a port, or with loads on both sides. A cell that drives no load
-# (a dummy clock load, an antenna diode) joins the domain of the region that it stands in.
+# is in it or is a clamp's data input, and the always-on group otherwise: on a port, or with loads on both sides. A
+# buffer on the way to a clamp must draw from VDD_SW, since its input floats while the domain is off (run r13 had 74
+# such buffers on VDD). A cell that drives no load (a dummy clock load, an antenna diode) joins the domain of the
+# region that it stands in.
 proc assign_domains {} {
   set block [ord::get_db_block]
   set state [dict create]
@@ -136,6 +159,7 @@ proc assign_domains {} {
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} { continue }
           incr loads
+          if {[clamp_input $load]} { continue }
           set group [[$load getInst] getGroup]
           set other [expr {$group ne "NULL" ? [$group getName] : [dict get $state [$load getInst]]}]
           if {$other eq "always_on"} { set verdict always_on }
@@ -472,10 +496,10 @@ proc buffer_weak_drivers {buffer_cell report_file} {
     set driver [[lindex $drivers 0] getInst]
     set loads [lmap it [$db_net getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
 
-    # A net from the switched domain into always-on cells reaches them only through its clamp, so it gets no
-    # buffer that would join the always-on group.
+    # A net from the switched domain leaves it only through clamps. Its buffer joins the switched group, which
+    # assign_domains gives a cell that drives switched cells and clamp inputs alone.
     if {[domain_group $driver] eq "switched" && [llength $ports] + [llength [lmap it $loads {
-          expr {[domain_group [$it getInst]] ne "switched" ? $it : [continue]} }]]} { continue }
+          expr {[domain_group [$it getInst]] ne "switched" && ![clamp_input $it] ? $it : [continue]} }]]} { continue }
 
     # insert_buffer stops this OpenROAD with a segmentation fault while naming the buffer, so the buffer is
     # made here: the driver keeps the net up to the buffer, and a new net carries the loads.

@@ -269,3 +269,4 @@ report_tns
 
 write_db $out/place.odb
 write_verilog $out/place.v
+write_supplies $out/place.supplies

@@ -99,10 +99,45 @@ def enable_value(design, net, stored, test_mode, memo):
     return value
 
 
+def read_supplies(path, design):
+    # One line per instance of the layout: its name and the net on its power pin.
+    supplies = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2 or fields[1] not in ("VDD", "VDD_SW", "none"):
+            raise ValueError(f"{path}:{number}: unread line {line!r}")
+        supplies[fields[0]] = fields[1]
+    missing = [instance.name for instance in design.instances if instance.name not in supplies]
+    if missing:
+        raise ValueError(f"{len(missing)} instances have no supply in {path}, such as {missing[0]}")
+    return supplies
+
+
+def supply_faults(design, supplies):
+    # Every input that a VDD_SW cell drives must sit on a VDD_SW cell or a clamp's data input, since an
+    # always-on input would float while the domain is off. Clamps themselves must be always-on.
+    faults = []
+    for net in design.nets.values():
+        instance, pin = design.driver(net)
+        if instance is None or supplies[instance.name] != "VDD_SW":
+            continue
+        for load, load_pin in net.loads:
+            if load is None:
+                faults.append(f"{net.name} from {instance.name}/{pin} to port {load_pin}")
+            elif supplies[load.name] != "VDD_SW" and not (clamp(load) and load_pin == "A") and outputs(load):
+                faults.append(f"{net.name} from {instance.name}/{pin} to {load.name}/{load_pin} on "
+                              f"{supplies[load.name]}")
+    for instance in design.instances:
+        if clamp(instance) and supplies[instance.name] != "VDD":
+            faults.append(f"clamp {instance.name} on {supplies[instance.name]}")
+    return faults
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_isolation.py NETLIST")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_isolation.py NETLIST [SUPPLIES]")
     design = netlist.Netlist(sys.argv[1])
+    supplies = read_supplies(sys.argv[2], design) if len(sys.argv) == 3 else None
 
     # NETS LEAVING THE SWITCHED DOMAIN
     offenders = []
@@ -165,9 +200,18 @@ def main():
         print(f"  unclamped net {net.name} from {instance.name}/{pin} to {loads}")
     for fault in enable_faults[:SHOWN]:
         print(f"  clamp {fault}")
-    ok = not offenders and not enable_faults
+    powered = []
+    if supplies is not None:
+        powered = supply_faults(design, supplies)
+        switched_cells = sum(1 for instance in design.instances if supplies[instance.name] == "VDD_SW")
+        print(f"cells on VDD_SW: {switched_cells}, inputs driven from VDD_SW outside it and its clamps: "
+              f"{len(powered)} ({sys.argv[2]})")
+        for fault in powered[:SHOWN]:
+            print(f"  supply {fault}")
+    ok = not offenders and not enable_faults and not powered
+    supply_text = "" if supplies is None else f", {len(powered)} switched-supply outputs reach other supplies"
     print(f"{'PASS' if ok else 'FAIL'} isolation: {len(offenders)} unclamped nets leave u_sw, "
-          f"{len(enable_faults)} clamp enables not from the sequencer's isolate register ({sys.argv[1]})")
+          f"{len(enable_faults)} clamp enables not from the sequencer's isolate register{supply_text} ({sys.argv[1]})")
     return 0 if ok else 1
 
 

@@ -55,6 +55,16 @@ expect fail isolation_enable_inverted 'estimate.g_bit.28.* does not clamp while 
 expect fail isolation_unparsed 'unexpected character' python3 tests/check_isolation.py "$build/unparsed.v"
 expect fail isolation_missing 'could not run' python3 tests/check_isolation.py "$build/missing.v"
 
+# Supplies: the first switched register moved to VDD takes its data from a VDD_SW cell.
+supplies=${scan%.v}.supplies
+awk '!moved && $1 ~ /^u_sw\..*\$_DFF_P_$/ { $2 = "VDD"; moved = 1 } { print }' "$supplies" > "$build/supplies_moved.supplies"
+expect pass isolation_supplies 'switched-supply outputs reach other supplies' \
+  python3 tests/check_isolation.py "$scan" "$supplies"
+expect fail isolation_supply_moved 'FAIL isolation: 0 unclamped nets .*, [1-9][0-9]* switched-supply outputs reach' \
+  python3 tests/check_isolation.py "$scan" "$build/supplies_moved.supplies"
+expect fail isolation_supply_missing 'could not run' \
+  python3 tests/check_isolation.py "$scan" "$build/missing.supplies"
+
 # POWER CYCLE
 expect pass xsim_power_good '' env XSIM_BUILD="$build/xsim_power_good" tests/xsim_power/run.sh "$synth" power_down
 expect fail xsim_power_bypassed '^ERROR .*X on always-on' \
