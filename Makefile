@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/extract.tcl flow/bte_flow.sd
 
 PICTURE_STAGE ?= final
 
-.PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -24,6 +24,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
+clock-report: $(FLOW_BUILD)/final_sram_skew.txt
 gds: $(FLOW_BUILD)/final.gds
 
 # CI runs the flow through global placement, then holds the result to the floorplan and scan plan.
@@ -51,6 +52,10 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call MEASURE,finish) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -30 $(FLOW_BUILD)/finish.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/stage_times.txt
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_pg.v: $(FLOW_BUILD)/final.odb ;
+
+$(FLOW_BUILD)/final_sram_skew.txt: $(FLOW_BUILD)/final.odb flow/clock_report.tcl $(FLOW_COMMON)
+	$(call MEASURE,clock_report) $(OPENROAD) flow/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 || { tail -30 $(FLOW_BUILD)/clock_report.log; exit 1; }
+	@cat $(FLOW_BUILD)/final_sram_skew.txt
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 	$(call MEASURE,gds) $(PYTHON_EXE) flow/gds.py $< $@ bte > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
@@ -145,7 +150,7 @@ SIGNOFF_FLAGS ?=
 # checks run on the final netlist even when the sign-off command fails, and either failure fails the target.
 signoff:
 	rm -rf build/flow
-	$(MAKE) FLOW_BUILD=build/flow gds
+	$(MAKE) FLOW_BUILD=build/flow gds clock-report
 	$(MAKE) FLOW_BUILD=build/flow check-power-sources
 	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
