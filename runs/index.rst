@@ -6,11 +6,12 @@ run r09, slack is at the slow corner with placement parasitics, 5% derates and
 0.26 ns of setup uncertainty, before the clock tree (ideal clocks); r07 and r09
 give it after the tree, with propagated clocks. From r10 on, slack is the
 routed one, extracted with the kit's rules (slow corner at 1.12 times the
-capacitance); r12's comes from the sign-off run. Hold is the worse of the fast
+capacitance); r12's and later ones come from the sign-off run. Hold is the worse of the fast
 and slow corners. Overflow is global routing's. The DRC count is the sign-off
 KLayout decks' markers. Each run's record (``rNN_*.rst``) gives the tool's own
 lines, the diagnosis and the fix that followed. ``signoff.csv`` holds the
-figures of the whole sign-off run r12, written by ``signoff run --record``.
+figures of the latest whole sign-off run at the committed flow, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,42 @@ figures of the whole sign-off run r12, written by ``signoff run --record``.
      - 899,605
      - 52.2%
      - electrical margin and the ECO's best round
+   * - r14
+     - ``d73b806``
+     - one ``make signoff`` from a clean checkout
+     - -0.101
+     - -0.101
+     - +0.047
+     - 0
+     - 0
+     - 55,535
+     - 895,911
+     - 52.2%
+     - one make signoff
+   * - r15
+     - ``3d6a63f``
+     - stopped in routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not counted
+     - not counted
+     - 52.2%
+     - stopped once the supply fault of flow buffers was found; see r16
+   * - r16
+     - ``d67e9a6``
+     - one ``make signoff`` from a clean checkout
+     - -0.075
+     - -0.075
+     - +0.040
+     - 0
+     - 0
+     - 55,807
+     - 898,358
+     - 52.2%
+     - rail vias, weak drivers and the supplies of flow buffers
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

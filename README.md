@@ -9,52 +9,54 @@ and streams the burst to the detector with its estimate record. The block is
 flat, in IHP SG13G2 at 115 MHz, with twelve SRAMs, and its estimator sits on a
 switched supply behind clamps.
 
-![Finished layout of run r12](doc/layout.png)
+![Finished layout of run r16](doc/layout.png)
 
-**Status: not signed off.** The flow runs from RTL to GDS, and two whole
-sign-off runs judged the layout in all three modes. Run r12 (flow of commit
-`c2ed204`, figures recorded in `runs/signoff.csv`) and run r13 (`10e712e`, its
-ECO at `0ab70fa`) leave the same four classes of misses open, each listed with
-its figures in `signoff/pending`: setup (-0.317 ns in r12, -0.308 ns
-in r13, at the slow corner) and hold (-0.017 ns, -0.065 ns at the fast corner),
-slew and capacitance on routed nets (77 and 32 pins in r12, 60 and 11 in r13),
-one clock pin at 177 to 184 ps of slew against 150 ps, and static IR drop of
-2.6 to 2.9% on VDD against 1.6%. DRC, LVS, routing, antennas, equivalence,
-gate-level simulation, crossings, power and the rest pass, and the own checks
-pass on both final netlists. Run r13's verdict is `SIGNOFF FAIL` through the
-record check alone: its power, 71.7 mW, lies 2.1% above the 70.2 mW recorded
-from run r12. The RTL is frozen (below). The committed flow
-differs from run r13's in two untried settings (the clock fanout split after the
-tree and an ECO hold margin of 0.08 ns) and has not been through a whole run.
+**Status: not signed off.** One `make signoff` from a clean checkout of commit
+`d67e9a6` (run r16, figures recorded in `runs/signoff.csv`) rebuilt the
+layout from RTL to GDS and ran the whole sign-off in all three modes, then the
+own checks on the final netlist. Three classes of misses stay open, each
+listed with its figures in `signoff/pending`: setup at the slow corner
+(-0.075 ns on one trellis-loop endpoint), slew and capacitance (20 pins on one
+write-data net and 4 drivers, made by the ECO's second round), and clock slew
+at the typical corner (4 of 5,958 clock pins, up to 188 ps against 150 ps).
+Hold, static IR drop on every rail, DRC, LVS, routing, antennas, equivalence,
+gate-level simulation, crossings, power and the rest pass, and so do the own
+checks. The verdict reads `SIGNOFF FAIL` only because the IR and record rows
+were still on `signoff/pending` although nothing failed under them; both rows
+are now removed. Each SRAM's clock lies within 0.2 ns of its read registers
+after the tree, but two reach 0.219 and 0.203 ns after routing (own report).
+The RTL is frozen (below). The committed `make signoff` differs from run r16's
+only in the clock report of the finished layout, which was run by hand on
+r16's layout with the committed script.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there; run r13's are in its record. Routed figures are sign-off's (run r12),
+there, with details in each run's record. Routed figures are sign-off's (run r16),
 with the kit's extraction rules at the slow (1.08 V, 125 C, 1.12 times the
 capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | routed setup WNS -0.317 ns, TNS -3.959 ns at the slow corner (24 of 12,581 endpoints); met at typical (+1.96 ns) and fast | run r12, sign-off |
-| Hold, every corner | 0 ns with 50 ps uncertainty | -0.017 ns at the fast corner (3 endpoints, `scan_in[6]` to a scan data pin); +0.064 ns slow | run r12, sign-off |
+| Core clock | 115 MHz (8.695 ns) | routed setup WNS -0.075 ns, TNS -0.075 ns at the slow corner (1 of 12,581 endpoints, the trellis loop); met at typical (+1.96 ns) and fast | run r16, sign-off |
+| Hold, every corner | 0 ns with 50 ps uncertainty | +0.040 ns at the fast corner, +0.110 ns slow | run r16, sign-off |
 | Trellis loop | one cycle | placed +0.01 ns | run r12, detail stage |
 | SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.27 ns (256x64) | run r12, detail stage |
-| SRAM clock against its read registers | 0.2 ns | every SRAM within 0.151 ns after routing | run r12, route stage (`route_sram_skew.txt`) |
-| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.250 ns slow, 0.162 ns typical, 0.134 ns fast | run r12, sign-off |
-| Clock slew | 150 ps at the typical corner | 183.5 ps on 1 of 5,958 clock pins | run r12, sign-off |
-| Global routing | no overflow | 0 (4.44 m of wire) | run r12 |
-| DRC, LVS | clean | 0 markers of 862 rules; LVS matches (SRAMs as black boxes) | run r12, sign-off |
-| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r12, sign-off `constrained` |
+| SRAM clock against its read registers | 0.2 ns | 0.107 ns after the tree; after routing 0.219 ns (`u_buf[2]`) and 0.203 ns (`u_buf[6]`), the other ten within | run r16, `final_sram_skew.txt` of `make clock-report` |
+| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.323 ns slow, 0.224 ns typical, 0.174 ns fast | run r16, sign-off |
+| Clock slew | 150 ps at the typical corner | 187.8 ps on 4 of 5,958 clock pins | run r16, sign-off |
+| Global routing | no overflow | 0 (3.44 m of wire after detailed routing) | run r16 |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS matches (SRAMs as black boxes) | run r16, sign-off |
+| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r16, sign-off `constrained` |
 | Throughput | one burst per 560 cycles | 530 cycles (`FIGURE burst_cycles`) | bench run `test=workload` |
-| Power | | 70.25 mW on the workload, typical corner | run r12, sign-off |
-| Static IR drop | 1.6% at the workload's power | VDD 2.62%, VDD_SW 1.616%, VSS 1.620% | run r12, sign-off |
-| Nets leaving the switched domain without a clamp | 0 | 0 on the final netlist | `tests/check_isolation.py`, run r12 |
-| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r12 |
-| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r12 |
+| Power | | 70.70 mW on the workload, typical corner | run r16, sign-off |
+| Static IR drop | 1.6% at the workload's power | VDD 0.59%, VDD_SW 0.86%, VSS 1.14% | run r16, sign-off |
+| Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r16 |
+| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r16 |
+| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r16 |
 | Utilization | 53% | 52.2% (placed scan netlist) | run r12, floorplan check |
-| Cells | about 31,000 (ceiling 62,000) | 55,814 after routing (894,592 um2), fill aside | run r12 |
-| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r12 |
+| Cells | about 31,000 (ceiling 62,000) | 55,807 after routing (898,358 um2), fill aside | run r16 |
+| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r16 |
 | Coverage | 90% lines and branches | 99.63% lines, 99.05% branches | sign-off `coverage`, CI |
 | Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off `mutants`, CI |
 
@@ -92,7 +94,7 @@ legalization (`make flow-ci`) with the floorplan and scan check, the check's
 self-test on broken inputs, the check of the sign-off configuration's power
 taps against the grid and its self-test, `signoff run --early` on the placed
 database, the
-isolation count on the placed netlist, the four-state reset simulation of the
+isolation check on the placed netlist with each cell's supply, the four-state reset simulation of the
 synthesized netlist, and the self-tests of the project's own checks. It takes
 about 18 minutes on 15 cores.
 
@@ -100,13 +102,15 @@ about 18 minutes on 15 cores.
 floorplan, scan, power grid, placement, detailed placement with repair, the
 clock tree (`flow/cts.tcl`), routing (`flow/route.tcl`), the ECO on the routed
 database (`flow/eco.tcl`: leaf buffers for early port registers, then repair of
-slew, capacitance, hold and setup on extracted parasitics, in up to two
-rounds), finishing (`flow/finish.tcl`) and GDS (`flow/gds.py`). It then runs
+slew and capacitance, a buffer beside each driver that stays over a limit, and
+repair of hold and setup on extracted parasitics, in up to two rounds), finishing (`flow/finish.tcl`), GDS (`flow/gds.py`) and the clock report of the
+finished layout (`make clock-report`: insertion, SRAM and port-register skew on
+its own extraction). It then runs
 the whole sign-off, `signoff run signoff/bte.toml`, in all three modes, and the
 project's own checks on the final netlist (`make own-checks NETLIST=build/flow/final.v`).
 The target fails when either fails. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. The flow takes about 2 hours at 8 threads
-(run r12: routing 39 minutes, the ECO 45) and the sign-off run about 50 minutes,
+(run r16: routing 51 minutes, the ECO 48) and the sign-off run about 50 minutes,
 most of it the KLayout DRC deck. Stages save a database each (`make cts`,
 `make route` and so on restart from the one that changed), and
 `FLOW_THREADS` pins the thread count (8 unless set).
