@@ -11,8 +11,8 @@ estimator, the burst buffers and all twelve SRAMs sit on the switched rail
 These notes give what the chip team must provide and what it may rely on. The
 ports, registers and sequencing are defined in the interface specification,
 and the floorplan and budgets in the specification. Measured figures come from
-run r16 (commit ``d67e9a6``) unless another run is named, and a later run will
-replace them.
+run r21 (commit ``d471b0e``), one ``make signoff`` that ended in
+``SIGNOFF PASS``, unless another run is named.
 
 Supplies
 --------
@@ -23,23 +23,25 @@ Supplies
    * - Net
      - Domain
      - Feeds
-     - Power on the workload, run r16
+     - Power on the workload, run r21
    * - ``VDD``
      - always-on, 1.2 V
      - register port, register file, carrier table, ingress, sequencer,
        clamps, port registers, the switched domain's clock gate
-     - 7.69 mW (6.4 mA)
+     - 7.23 mW (6.0 mA)
    * - ``VDD_SW``
      - switched, 1.2 V
      - buffer pool, estimator and all twelve SRAMs
-     - 63.0 mW (52.5 mA)
+     - 63.11 mW (52.6 mA)
    * - ``VSS``
      - shared ground
      - both domains
-     - 70.7 mW (58.9 mA)
+     - 70.34 mW (58.6 mA)
 
 The power figures are sign-off's, at the typical corner with the activity of
-the workload run (six carriers, back-to-back bursts).
+the workload run (six carriers, back-to-back bursts). The split between the
+rails is the sum of the cell powers that sign-off's IR-drop step feeds to each
+rail.
 
 Power taps
 ~~~~~~~~~~
@@ -70,7 +72,7 @@ of the same net, with its TopVia2, on every tap.
        (1858.24, 704.36), (2387.44, 704.36)
      - one above the west block, four at mid-height
 
-Coordinates are in the block's frame, as run r16's power-grid stage wrote them.
+Coordinates are in the block's frame, as run r21's power-grid stage wrote them.
 Every run writes them again, and the abstract LEF of the run is the reference.
 
 Note that nine of the taps lie on one line at y = 704.4 um, where ``VDD_SW``
@@ -95,23 +97,24 @@ own drop, which must fit in the rest of the chip's budget.
 
    * - Rail
      - Limit
-     - Run r16
+     - Run r21
      - Worst point
    * - ``VDD``
      - 1.6%
-     - 0.59% (7.09 mV)
-     - ``clkpad12745`` at (1078.8, 71.3)
+     - 0.52% (6.25 mV)
+     - ``clkbuf_leaf_83_clk_core_regs`` at (1800.9, 64.8)
    * - ``VDD_SW``
      - 1.6%
-     - 0.86% (10.3 mV)
-     - ``clkbuf_4_14_0_sw_clk_regs`` at (1653.6, 1213.8)
+     - 0.87% (10.4 mV)
+     - ``clksplit_54443`` at (1542.0, 1213.9)
    * - ``VSS``
      - 1.6%
-     - 1.14% (13.7 mV)
+     - 1.11% (13.3 mV)
      - ``clkbuf_leaf_7_clk_core_regs`` at (85.3, 75.2)
 
-At 1.25 times full-load power the run r16 figures scale to 0.74%, 1.07% and
-1.42%.
+The drop was not run at 1.25 times full-load power. Static drop is linear in
+the currents, so the run r21 figures scale to 0.65%, 1.08% and 1.38% there,
+against the specification's 2%.
 
 Clocks
 ------
@@ -138,36 +141,36 @@ the next section.
      - Port registers from the mean (ns)
    * - ``clk_core``
      - slow
-     - 4.575
-     - -0.275 to +0.323
+     - 3.220
+     - -0.163 to +0.303
    * - ``clk_core``
      - typical
-     - 2.826
-     - up to +0.224
+     - 2.056
+     - up to +0.227
    * - ``clk_core``
      - fast
-     - 1.844
-     - -0.103 to +0.174
+     - 1.403
+     - -0.072 to +0.181
    * - ``clk_host``
      - slow
-     - 0.402
-     - -0.007 to +0.008
+     - 0.448
+     - -0.010 to +0.013
    * - ``clk_host``
      - typical
-     - 0.255
-     - up to +0.008
+     - 0.286
+     - up to +0.011
    * - ``clk_host``
      - fast
-     - 0.172
-     - -0.008 to +0.008
+     - 0.191
+     - -0.006 to +0.010
 
-The slow and fast rows come from the flow's clock report on run r16's finished
+The slow and fast rows come from the flow's clock report on run r21's finished
 layout, over 240 ``clk_core`` and 41 ``clk_host`` port registers. The typical
 row is sign-off's, which gives the mean and the worst register only. Sign-off
 holds every port register within 3% of the period or 0.5 ns of the mean,
-whichever is larger, and run r16 passed at every corner. Over all 5,913
-``clk_core`` registers the insertion spans 4.140 to 5.053 ns at the slow
-corner and 1.626 to 2.069 ns at the fast corner.
+whichever is larger, and run r21 passed at every corner. Over all 5,913
+``clk_core`` registers the insertion spans 2.969 to 3.534 ns at the slow
+corner and 1.307 to 1.585 ns at the fast corner.
 
 Ports
 -----
@@ -187,7 +190,7 @@ on the west edge, south to north in that order. The order is kept in
    * - Group
      - Edge and layer
      - Pins
-     - Span in run r16 (um)
+     - Span in run r21 (um)
    * - ingress
      - south, Metal2, 3.84 um pitch
      - 39
@@ -344,7 +347,7 @@ Ports while the domain is off
    * - ``scan_out``
      - 0 while ``test_mode`` is low
 
-The four-state power-cycle simulation of run r16's final netlist, with the
+The four-state power-cycle simulation of run r21's final netlist, with the
 switched domain forced unknown while off, found no unknown on any output or
 always-on flop, and the first burst after power-up matched the reference
 model.
@@ -365,7 +368,7 @@ on, the switched reset is inactive and the reset synchronizers pass
    * - Chain
      - Domain
      - Clock
-     - Flops in run r16
+     - Flops in run r21
    * - 0 to 6
      - switched
      - ``clk_core``
@@ -387,7 +390,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the switched chains
 leave through clamps. The flow stitches the chains by location after
 placement, so the order of the flops in a chain can change from run to run.
 The hand-off netlist is the reference. The scan-shift simulation passed
-through every chain of run r16's final netlist.
+through every chain of run r21's final netlist.
 
 Only shift is a timed test mode. Capture with ``test_mode`` high is not among
 the modes that sign-off checks.
@@ -396,7 +399,7 @@ SRAMs
 -----
 
 The SRAM wrappers tie the macros' optional inputs to constants with tie cells
-(1,712 in run r16):
+(1,712 in run r21):
 
 * ``A_BM`` high on every bit, for whole-word writes.
 * ``A_DLY`` high, as the datasheet asks.
@@ -462,32 +465,32 @@ checks, so that every view comes from the run that was judged.
 The views cover the slow and fast corners only. Sign-off also checked the
 typical corner. LVS treated the SRAMs as black boxes.
 
-Run r20 wrote these views from its own finished layout, with a manifest of
-sizes and SHA-256 and the commit ``0f4f9b0``. The figures elsewhere in these
-notes come from run r16 where they name it.
+Run r21 wrote these views from its own finished layout, with a manifest of
+sizes and SHA-256 and the commit ``d471b0e``. The manifest marks the checkout
+as differing from the commit in one file, ``runs/signoff.csv``, which the
+same run's ``--record`` had just rewritten; the flow does not read it.
 
 What is not signed off
 ----------------------
 
-Run r20 ended with ``SIGNOFF FAIL``. Its slew, capacitance and clock checks
-failed only because their rows were still on the pending list with nothing
-failing under them, and those rows have since been removed. One miss stays
-open:
+Run r21 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
+and the own checks on its final netlist passed. What the sign-off and the
+project's checks leave out:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Run r20
-     - Limit
-   * - hold, fast corner
-     - -0.018 ns on 1 of 12,576 endpoints, from ``scan_in[7]`` to the scan
-       input of ``u_sw.u_est.u_bm[1].rdata[0]``, in every mode
-     - 0 ns
-
-Setup (+0.135 ns), slew, capacitance, clock slew (98.2 ps), port skew, static
-IR drop on every rail, DRC, LVS, routing, antennas, equivalence, gate-level
-simulation, crossings and power passed in run r20, and so did the own checks
-on the final netlist, every SRAM clock within 0.115 ns of its read registers
-among them. The hold miss lies on a port path, so the chip's own timing of
-``scan_in[7]`` against the delivered views decides it at the top.
+* DRC and LVS treat the twelve SRAMs as black boxes, DRC did not check
+  metal density, and the router's checker skips some LEF58_ENCLOSURE rules.
+  The chip's density check must therefore cover the block.
+* The slow and fast corners are the kit's nominal extraction rules with the
+  capacitance times 1.12 and 0.88, not extraction at those corners.
+* Static IR drop was run with ideal supplies at the taps and at the workload's
+  power, not at 1.25 times full load (scaled figures above), and no dynamic
+  drop was run.
+* Power uses activity without cell delays, so glitch power is left out.
+* Equivalence holds ``scan_en`` and ``test_mode`` low. Scan shift is
+  simulated on the final netlist; scan capture is neither timed nor simulated.
+* Crossings are checked in structure only; ``rst_core_n`` is listed with a
+  reason and not verified, and the shift mode was not searched.
+* ``pwr_good``, ``pwr_dn_ready``, ``rst_core_n`` and ``rst_host_n`` have a
+  maximum delay of one ``clk_core`` period and no port budget.
+* There is no typical-corner timing model; the typical corner was checked by
+  sign-off only.

@@ -268,6 +268,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 895,746
      - 52.2%
      - one make signoff after the closure fixes
+   * - r21
+     - ``d471b0e``
+     - one ``make signoff`` from a clean checkout: ``SIGNOFF PASS``
+     - +0.118
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 55,599
+     - 895,675
+     - 52.2%
+     - sign-off pass at the ECO's constraint-order fix
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

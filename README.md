@@ -9,60 +9,56 @@ and streams the burst to the detector with its estimate record. The block is
 flat, in IHP SG13G2 at 115 MHz, with twelve SRAMs, and its estimator sits on a
 switched supply behind clamps.
 
-![Floorplan of the finished layout, run r20](doc/floorplan.png)
+![Floorplan of the finished layout, run r21](doc/floorplan.png)
 
-The picture shows the floorplan of run r20's finished layout without its
+The picture shows the floorplan of run r21's finished layout without its
 routing: always-on cells cyan, switched cells blue, the eight burst-buffer
 SRAMs yellow and the four branch-metric SRAMs magenta, with the pin groups on
 the south and west edges (`make floorplan-picture`). The routed layout is in
 `doc/layout.png` (`make picture`).
 
-**Status: not signed off.** The figures below come from run r20, one
-`make signoff` from a fresh clone of commit `0f4f9b0` beside the project
-checkout, so that the lock was compared (recorded in `runs/signoff.csv` and
-`runs/r20_one_make_signoff_after_closure_fixes.rst`). Its verdict was
-`SIGNOFF FAIL` with one real miss: a hold path from the `scan_in[7]` port
-misses by 0.018 ns at the fast corner, in every mode. The slew, capacitance
-and clock checks failed only because their rows were still on the pending
-list with nothing failing under them; those rows are now removed. Setup
-(+0.135 ns on the trellis loop, which missed by 0.075 ns in run r16), slew,
-capacitance, clock slew, port skew, IR drop on every rail, DRC, LVS, routing,
-antennas, equivalence, gate-level simulation, crossings, power and the rest
-pass, and so do the own checks on the final netlist, the SRAM clock check
-among them. `signoff/pending` lists the hold miss. The ECO had read that path
-at +0.071 ns, because it counted the port budget from a reference register
-picked before the extracted parasitics; commit `ddcd17f` reads the interface
-constraints again after each extraction, as sign-off does, and no run of the
-whole target has been made with it yet. The RTL is frozen (below).
+**Status: signed off, release 1.0.** The figures below come from run r21, one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `d471b0e`
+beside the project checkout, so that the lock was compared. Its verdict was
+`SIGNOFF PASS` in all three modes (func, sleep, shift): 29 checks passed, and
+frozen, rebuilt, levels, faults and record had nothing to judge. The own
+checks on its final netlist and the hand-off views of its layout passed in the
+same target (`runs/r21_signoff_pass.rst`; `runs/signoff.csv` is its
+`--record`). Release 1.0 is tagged `v1.0` at the commit of a whole `make
+signoff SIGNOFF_FLAGS="--record --release"` from a fresh clone that gave these
+figures and passed the release bars; the tag's message and `runs/index.rst` on the main branch name that run.
+`signoff/pending` is empty. What the sign-off command and the project left
+unchecked is listed in that record (Skipped, waived or left out) and in the
+integration notes (What is not signed off). The RTL is frozen (below).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there, with details in each run's record. Routed figures are sign-off's (run r20),
+there, with details in each run's record. Routed figures are sign-off's (run r21),
 with the kit's extraction rules at the slow (1.08 V, 125 C, 1.12 times the
 capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | routed setup +0.135 ns at the slow corner (the trellis loop), +2.08 ns typical, +3.03 ns fast | run r20, sign-off |
-| Hold, every corner | 0 ns with 50 ps uncertainty | -0.018 ns at the fast corner on 1 of 12,576 endpoints (`scan_in[7]` to a scan input), missed; +0.073 ns typical, +0.211 ns slow | run r20, sign-off |
-| Trellis loop | one cycle | placed +0.11 ns, routed +0.135 ns | run r20, detail stage and sign-off |
-| SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.02 ns (256x64) | run r20, detail stage |
-| SRAM clock against its read registers | 0.2 ns | 0.115 ns worst on the finished layout (0.074 ns after the tree) | run r20, `tests/check_sram_skew.py` on the report of `make clock-report` |
-| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.299 ns worst | run r20, sign-off |
-| Clock slew | 150 ps at the typical corner | 98.2 ps worst | run r20, sign-off |
-| Global routing | no overflow | 0 (3.44 m of wire after detailed routing) | run r20 |
-| DRC, LVS | clean | 0 markers; LVS matches (SRAMs as black boxes) | run r20, sign-off |
-| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r20, sign-off `constrained` |
+| Core clock | 115 MHz (8.695 ns) | routed setup +0.118 ns at the slow corner (the trellis loop), +2.08 ns typical, +3.03 ns fast | run r21, sign-off |
+| Hold, every corner | 0 ns with 50 ps uncertainty | +0.072 ns fast, +0.137 ns typical, +0.210 ns slow | run r21, sign-off |
+| Trellis loop | one cycle | placed +0.11 ns, routed +0.118 ns | run r21, detail stage and sign-off |
+| SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.02 ns (256x64) | run r21, detail stage |
+| SRAM clock against its read registers | 0.2 ns | 0.115 ns worst on the finished layout (0.074 ns after the tree) | run r21, `tests/check_sram_skew.py` on the report of `make clock-report` |
+| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.303 ns worst (slow corner) | run r21, sign-off |
+| Clock slew | 150 ps at the typical corner | 98.2 ps worst | run r21, sign-off |
+| Global routing | no overflow | 0 (3.44 m of wire after detailed routing) | run r21 |
+| DRC, LVS | clean | 0 markers; LVS matches (SRAMs as black boxes) | run r21, sign-off |
+| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r21, sign-off `constrained` |
 | Throughput | one burst per 560 cycles | 530 cycles (`FIGURE burst_cycles`) | bench run `test=workload` |
-| Power | | 70.35 mW on the workload, typical corner | run r20, sign-off |
-| Static IR drop | 1.6% at the workload's power | VDD 0.52%, VDD_SW 0.87%, VSS 1.11% (not run at 1.25 times full load; linear scaling gives about 1.39% on VSS) | run r20, sign-off |
-| Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r20 |
-| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r20 |
-| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r20 |
+| Power | | 70.34 mW on the workload, typical corner (VDD 7.23, VDD_SW 63.11) | run r21, sign-off |
+| Static IR drop | 2% at 1.25 times full load, held as 1.6% at the workload's power | VDD 0.52%, VDD_SW 0.87%, VSS 1.11% at the workload's power; not run at 1.25 times, where linear scaling gives 0.65%, 1.08%, 1.38% | run r21, sign-off |
+| Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r21 |
+| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r21 |
+| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r21 |
 | Utilization | 53% | 52.2% (placed scan netlist) | run r12, floorplan check |
-| Cells | ceiling 62,000 | 55,604 after routing (895,746 um2), fill aside | run r20 |
-| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r20 |
+| Cells | ceiling 62,000 | 55,599 after routing (895,675 um2), fill aside | run r21 |
+| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r21 |
 | Coverage | 90% lines and branches | 99.63% lines, 99.05% branches | sign-off `coverage`, CI |
 | Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off `mutants`, CI |
 
@@ -121,7 +117,7 @@ which also holds each SRAM's clock to 0.2 ns of its read registers in the clock
 report), and `make handoff` on the same layout. The target fails when any of the
 three fails. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. The flow takes about 2 hours at 8 threads
-(run r20: routing 50 minutes with repair at global route, the ECO 29) and the sign-off run about 50 minutes,
+(run r21: routing 48 minutes with repair at global route, the ECO 28) and the sign-off run about 40 minutes,
 most of it the KLayout DRC deck. Stages save a database each (`make cts`,
 `make route` and so on restart from the one that changed), and
 `FLOW_THREADS` pins the thread count (8 unless set).
