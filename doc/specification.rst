@@ -606,7 +606,7 @@ outline is fixed at RTL freeze.
 
 .. figure:: floorplan.png
 
-   Floorplan of run r16's finished layout, without its routing. Always-on
+   Floorplan of run r21's finished layout, without its routing. Always-on
    cells are cyan, switched cells blue, burst buffers yellow and branch-metric
    SRAMs magenta. The pin groups sit on the south and west edges.
 
@@ -678,9 +678,9 @@ Budgets
   full-load power, since static drop scales with current. The workload is six
   carriers with back-to-back bursts.
 * Cells: the first estimate was 31,000 placed cells, and the sign-off ceiling
-  of 62,000 is twice that. The finished layout holds 55,807, counted below.
+  of 62,000 is twice that. The finished layout holds 55,599, counted below.
 
-The cell count is that of run r16's final database (commit ``d67e9a6``), taken
+The cell count is that of run r21's final netlist (commit ``d471b0e``), taken
 by master and by the name prefix that each flow step gives its cells. Tie
 cells, the clock tree, antenna diodes and all buffers are placed cells and
 count.
@@ -697,19 +697,19 @@ count.
    * - tie cells
      - 6,888
    * - clock tree buffers
-     - 1,397
+     - 1,448
    * - repair buffers
-     - 4,739
+     - 4,783
    * - hold buffers
-     - 1,735
+     - 1,515
    * - port buffers
      - 176
    * - antenna diodes
-     - 436
-   * - total (898,358 um2)
-     - 55,807
+     - 353
+   * - total (895,675 um2)
+     - 55,599
 
-* Logic and flops (40,436) are run r16's synthesized netlist less its 1,344
+* Logic and flops (40,436) are run r21's synthesized netlist less its 1,344
   ABC buffers and 2 ties. They were 33,578 at the first synthesis, and the RTL
   changes made since are described in the run records.
 * 5,174 tie-high cells hold the reset pins of the flops that take no reset
@@ -717,12 +717,13 @@ count.
   ``A_DLY`` and BIST inputs.
 * The clock tree counts every buffer that the tree builder and the flow's
   clock steps insert (names ``clkbuf_``, ``clkroot``, ``clkpad``, ``clkport``,
-  ``clksram_`` and ``clksplit_``).
-* Repair buffers are 4,697 from design and timing repair (fanout, wire, slew,
-  capacitance and rebuffering) and 42 that the ECO put beside weak drivers.
+  ``clksram_``, ``clksplit_``, ``clkgate_``, ``clkspan_``, ``clktrim`` and
+  ``clktrunk``).
+* Repair buffers are 4,782 from design and timing repair (fanout, wire, slew,
+  capacitance and rebuffering) and 1 that the ECO put beside a weak driver.
   Hold buffers are the delay cells of hold repair, and port buffers the input
   and output buffers.
-* Fill is counted apart. 112,966 fill cells (1,206,062 um2) close the rows,
+* Fill is counted apart. 113,009 fill cells (1,208,746 um2) close the rows,
   and no tap or decap cells are placed.
 
 Test
