@@ -148,6 +148,21 @@ Stage times of r21 at 8 threads: synthesis 55 s, placement 140 s, detail
 1,652 s, finishing 92 s, clock report 74 s; sign-off 2,125 s up to its last
 check (DRC). The whole target took 2 hours 30 minutes.
 
+Release bars on the same build
+------------------------------
+
+``signoff run signoff/bte.toml --release --out build/signoff/release`` then ran
+in the same clone on r21's build, in 9 minutes 50 seconds::
+
+    PASS  goals        2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS bte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release of over 10,000 cells the command leaves out the kit's extra DRC
+rules; the run without ``--release`` above had run them (862 rules, 0
+markers). The goals are the die area (3,621,709 um2, at most 3,622,000) and
+the workload's 530 cycles per burst (at most 560).
+
 Skipped, waived or left out
 ---------------------------
 
