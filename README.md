@@ -24,9 +24,12 @@ beside the project checkout, so that the lock was compared. Its verdict was
 frozen, rebuilt, levels, faults and record had nothing to judge. The own
 checks on its final netlist and the hand-off views of its layout passed in the
 same target (`runs/r21_signoff_pass.rst`; `runs/signoff.csv` is its
-`--record`). Release 1.0 is tagged `v1.0` at the commit of a whole `make
-signoff SIGNOFF_FLAGS="--record --release"` from a fresh clone that gave these
-figures and passed the release bars; the tag's message and `runs/index.rst` on the main branch name that run.
+`--record`), and `signoff run signoff/bte.toml --release` on the same build
+passed the release bars (30 checks, the goals and the record among them).
+Release 1.0 is tagged `v1.0` at `d471b0e`, the commit of run r21. The
+README, records and pictures at the tag predate the run; they were written
+from it in the commits that follow on the main branch, which change no RTL,
+flow script, constraint or sign-off configuration.
 `signoff/pending` is empty. What the sign-off command and the project left
 unchecked is listed in that record (Skipped, waived or left out) and in the
 integration notes (What is not signed off). The RTL is frozen (below).
