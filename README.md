@@ -119,7 +119,10 @@ project's own checks on the final netlist (`make own-checks NETLIST=build/flow/f
 which also holds each SRAM's clock to 0.2 ns of its read registers in the clock
 report), and `make handoff` on the same layout. The target fails when any of the
 three fails. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. The flow takes about 2 hours at 8 threads
+also renews `runs/signoff.csv`. A release takes two steps on one build: `make
+signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/bte.toml --release
+--out build/signoff/release`, which holds the build to the figures just
+recorded and to the goals; the command refuses both flags in one run. The flow takes about 2 hours at 8 threads
 (run r21: routing 48 minutes with repair at global route, the ECO 28) and the sign-off run about 40 minutes,
 most of it the KLayout DRC deck. Stages save a database each (`make cts`,
 `make route` and so on restart from the one that changed), and
