@@ -280,6 +280,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 895,675
      - 52.2%
      - sign-off pass at the ECO's constraint-order fix
+   * - r22
+     - ``3eb7849``
+     - ``make signoff`` with ``--record --release``: the sign-off step refused the pair; sign-off by hand on its build: ``SIGNOFF PASS``
+     - +0.112
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 55,590
+     - 895,626
+     - 52.2%
+     - repeat of the whole flow after the release notes
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude
