@@ -30,7 +30,10 @@ Release 1.0 is tagged `v1.0` at `d471b0e`, the commit of run r21. The
 README, records and pictures at the tag predate the run; they were written
 from it in the commits that follow on the main branch, which change no RTL,
 flow script, constraint or sign-off configuration.
-`signoff/pending` is empty. What the sign-off command and the project left
+A second whole run at `3eb7849` (r22, the same flow) also passed sign-off on
+its build, with setup +0.112 ns and hold +0.070 ns; its ECO's legalization did
+not repeat r21's, so the two layouts differ slightly
+(`runs/r22_repeat_at_the_release_notes.rst`). `signoff/pending` is empty. What the sign-off command and the project left
 unchecked is listed in that record (Skipped, waived or left out) and in the
 integration notes (What is not signed off). The RTL is frozen (below).
 
