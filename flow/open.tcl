@@ -195,15 +195,18 @@ proc clock_arrivals {pin_name {clock clk_core}} {
 
 proc pin_name {pin} { return [[$pin getInst] getName]/[[$pin getMTerm] getName] }
 
+# The registers come in the order of their names. A database handle's text holds the object's memory address, low
+# byte first, so sorting handles gave an order that changed from run to run: the SRAM clock trim put each buffer at
+# the first pin of its group, and the ECO's legalization started from different places (runs r21 and r22).
 proc sram_read_registers {sram} {
-  set registers {}
+  set registers [dict create]
   foreach pin [$sram getITerms] {
     if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} { continue }
     foreach load [[$pin getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D"} { lappend registers [$load getInst] }
+      if {[[$load getMTerm] getName] eq "D"} { dict set registers [[$load getInst] getName] [$load getInst] }
     }
   }
-  return [lsort -unique $registers]
+  return [lmap name [lsort [dict keys $registers]] { dict get $registers $name }]
 }
 
 # Registers that a port's budget reaches: those its input feeds, and those that feed its output.
