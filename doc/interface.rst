@@ -326,6 +326,11 @@ Registers
      - counter
      - 0x0000
      - bursts in flight when ``pwr_good`` was lost
+   * - 0x16
+     - ``WEAK``
+     - counter
+     - 0x0000
+     - estimate records sent on ``est_`` with ``est_flags[0]`` set
    * - 0x20 to 0x25
      - ``CARRIER_STATE_0`` to ``_5``
      - RO
@@ -338,7 +343,14 @@ last beat leaves on ``out_`` or it is dropped as short.
 
 Counters are 16 bits and stop at 0xFFFF. A write of any value clears a counter.
 A counter changes one cycle after its event, and ``SHORT`` can rise by two in
-one cycle. ``STATUS`` reads 0x0060 after reset while ``pwr_good`` is low, and
+one cycle. The event of ``BURSTS`` and ``WEAK`` is a record taken on ``est_``
+(``est_valid`` and ``est_ready`` high), and ``WEAK`` counts it only when its
+``est_flags[0]`` is set, so the host can tune ``THRESHOLD`` from the ratio of
+the two. No record is sent while the switched domain is off, so ``WEAK`` keeps
+its value through a power-down and power-up, as every counter does.
+
+``WEAK`` is new in release 1.1. In release 1.0 address 0x16 is unmapped, so a
+read there returns 0 and a write is ignored. ``STATUS`` reads 0x0060 after reset while ``pwr_good`` is low, and
 bit 3 follows synchronized ``pwr_good``. ``CARRIER_STATE_c`` reads 0 while no
 burst of the carrier is open.
 
@@ -350,9 +362,11 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - a counter is cleared in the cycle of one of its events
+   * - a counter (``BURSTS`` to ``WEAK``) is cleared in the cycle of one of its
+       events
      - the event is counted after the clear, so the counter reads 1
-   * - a counter is read in the cycle of one of its events
+   * - a counter (``BURSTS`` to ``WEAK``) is read in the cycle of one of its
+       events
      - the read returns the value before the event
    * - ``CARRIER_EN`` clears a carrier's bit in the cycle a beat of that
      carrier reaches the head of the skid buffer
