@@ -176,7 +176,7 @@ def main():
     if len(sys.argv) not in (4, 5):
         sys.exit("usage: check_abstract.py LEF NETLIST PIN_ORDER [TOML]")
     lef, netlist, pin_order = sys.argv[1:4]
-    config = sys.argv[4] if len(sys.argv) == 5 else "signoff/bte.toml"
+    config = sys.argv[4] if len(sys.argv) == 5 else "signoff/bte.common.toml"
     macro, pins, obstructions, size = read_lef(lef)
     module, ports = read_ports(netlist)
     order = read_pin_order(pin_order)

@@ -148,6 +148,60 @@ timing model (`bte_slow.lib`, `bte_fast.lib`) is written in such a session
 too, from the functional constraints and that corner's interface SDC without
 the input driving cell.
 
+## Release 1.1: the WEAK counter by ECO
+
+Release 1.1 adds one counter register, `WEAK` at 0x16, which counts estimate
+records sent on `est_` with `est_flags[0]` set, so that the host can tune
+`THRESHOLD` from its ratio to `BURSTS` (interface specification, Registers).
+It is made the way a change to a released block is made. Release 1.0's RTL and
+scripts stay as they are, so `make` still rebuilds release 1.0's layout in
+`build/flow`, and the change is a patch of a copy of the sources and an ECO on
+that layout.
+
+- `eco/weak_rtl.patch` and `eco/weak_tb.patch` patch a copy of the RTL, the
+  testbench and the design description in `build/weak/src` (`make
+  weak-sources`; `eco/design_copy.py` points the copied `design.json` at the
+  copy). The counter stands beside the counter array in `bte_regs`, because a
+  seventh element of the array would renumber the flattened names of the
+  array's 96 registers in the layout. The patched copy is synthesized in full
+  (`build/weak/synth/synth.v`), and equivalence holds the ECO to that netlist.
+- `flow/weak_patch.py` takes the registers that the patched netlist has and
+  release 1.0 lacks (18), and the logic cones of their data inputs (78 cells),
+  from the patched synthesis, traced back to nets that release 1.0 keeps:
+  register outputs, ports and named nets. The patched synthesis folds the
+  counter into one read multiplexer over every register (446 cells for the 16
+  bits), so the read path instead takes one AND-OR cell per bit after release
+  1.0's multiplexer, which reads 0 at 0x16, with a two-cell decode of the
+  address.
+- `flow/weak.tcl` works on release 1.0's final database. It takes fill out,
+  adds the cells under the patched synthesis's names (the registers as scan
+  flops), starts each at the mean place of its unit's cells on its nets and
+  legalizes them with every start cell locked. Each new register hangs on the
+  nearest leaf of the always-on tree with room, or on a new leaf buffer from a
+  leaf's parent, and the registers go into always-on chain 8. Every start cell
+  is then marked dont_touch, so that later repair touches only the patch, and
+  the changed nets are routed again (incremental global routing, detailed
+  routing, antenna repair) and extracted.
+- The flow's own ECO (`flow/eco.tcl`, which runs a repair round only where a
+  class misses), finishing, GDS and clock report then run on that layout in
+  `build/weak/flow` (`make weak`).
+- `signoff/bte_weak.toml` signs the result off with release 1.0's limits and
+  constraints (`signoff/bte.limits.toml` and `signoff/bte.common.toml`, which
+  `signoff/bte.toml` includes too), a `[frozen]` table whose start is release
+  1.0's final database as rebuilt, and goals on the ECO's size.
+
+`make signoff` rebuilds release 1.0 and signs its layout off with
+`signoff/bte.toml` (`make signoff-1.0`: sign-off, own checks, hand-off views
+in `build/handoff/1.0.1`) while the ECO runs on it. It then signs off the
+patched layout (`make signoff-1.1`: sign-off, own checks on its final netlist,
+hand-off views in `build/handoff/1.1`). `RUN=rNN` names the run in the
+hand-off manifests. CI runs the patched design's testbench, coverage and
+mutants (`make weak-tests`), and the saturation run of `WEAK`, which presets
+the counter through a wrapper of the testbench on the RTL alone
+(`tb/unit/bte_weak_saturation_tb.sv` in the patch), since 65,535 records take
+millions of cycles and the sign-off command's benches may not reach inside
+the design.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit `1eacca0`, the last commit that changes `rtl/`.
