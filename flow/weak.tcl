@@ -386,24 +386,6 @@ $next_pin disconnect
 $next_pin connect $net
 puts $report "scan: [llength $order] registers between [$previous getName] and [[$next_pin getInst] getName]"
 
-# START CELLS
-# Every start cell, and every start net that the patch leaves alone, is dont_touch while the patch is repaired,
-# so that repair sizes, buffers and removes only the patch's cells and nets.
-set held_cells {}
-set held_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-
 # ROUTING
 # The nets of the patch and every net that gained or lost a pin lose their wires and are routed again.
 set unwired 0
@@ -426,54 +408,6 @@ foreach inst $new_cells {
 puts $report "nets routed again [dict size $touched_nets] (wires removed $unwired)"
 global_route -end_incremental
 
-# REPAIR ON GLOBAL ROUTES
-# The event runs about 1.8 mm from the output port to the register block and misses slew, capacitance and setup
-# until it is buffered. The patch is repaired on the global routes' parasitics as the routing stage repairs the
-# design, with the fences lifted for the resizer's own legalizer; new and resized cells are then legalized with
-# every other cell locked, and their nets routed again.
-set_false_path -from [get_ports {scan_en test_mode}]
-proc patch_timing {label} {
-  estimate_parasitics -global_routing
-  foreach {corner check} {slow max fast max slow min fast min} {
-    puts $::report [format "%-4s %-3s worst %.3f ns, total negative %.3f ns %s" $corner $check \
-      [sta::worst_slack -corner $corner -$check] [sta::total_negative_slack -corner $corner -$check] $label]
-  }
-  puts $::report [format "setup endpoints missed %d, hold %d, slew misses %d, capacitance misses %d %s" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] $label]
-  flush $::report
-}
-patch_timing "before repair"
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-without_fences {
-  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
-  repair_timing -setup -repair_tns 100 -match_cell_footprint
-}
-assign_domains
-set repaired {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend repaired $inst }
-}
-puts $report "repair: cells added or resized [llength $repaired]"
-if {[llength $repaired]} {
-  global_route -start_incremental
-  legalize $repaired
-  connect_supplies
-  foreach inst $repaired {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  global_route -end_incremental
-}
-patch_timing "after repair"
-foreach inst $held_cells { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
-
 # DETAILED ROUTING
 detailed_route -output_drc $out/weak_drc.rpt -verbose 1
 for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
@@ -481,14 +415,21 @@ for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
   detailed_route -output_drc $out/weak_drc.rpt -verbose 1
 }
 check_antennas -report_file $out/weak_antennas.txt
+
+# The patch's nets, for the repair that follows in a session of its own.
+set file [open $out/weak_nets.txt w]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] 1 }
+  }
+}
+puts $file [join [dict keys $touched_nets] \n]
+close $file
 close $report
 
-# The ECO stage of the flow reads the patched layout as its routed start.
-write_db $out/route.odb
-write_extracted_parasitics $out route
-foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
-read_sdc flow/bte_interface.sdc
-set_propagated_clock [all_clocks]
-report_clock_quality route
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $out/weak_routed.odb
+write_extracted_parasitics $out weak_routed
 puts [string trimright [read [set file [open $out/weak_changes.txt]]]]
 close $file

@@ -103,8 +103,9 @@ self-test on broken inputs, the check of the sign-off configuration's power
 taps against the grid and its self-test, `signoff run --early` on the placed
 database, the
 isolation check on the placed netlist with each cell's supply, the four-state reset simulation of the
-synthesized netlist, and the self-tests of the project's own checks. It takes
-about 18 minutes on 15 cores.
+synthesized netlist, the self-tests of the project's own checks, and release
+1.1's patched design (below) through the same function checks, with the
+saturation run of `WEAK`. It takes about 18 minutes on 15 cores.
 
 `make signoff` rebuilds every stage from an empty `build/flow`: synthesis,
 floorplan, scan, power grid, placement, detailed placement with repair, the
@@ -178,10 +179,14 @@ that layout.
   flops), starts each at the mean place of its unit's cells on its nets and
   legalizes them with every start cell locked. Each new register hangs on the
   nearest leaf of the always-on tree with room, or on a new leaf buffer from a
-  leaf's parent, and the registers go into always-on chain 8. Every start cell
-  is then marked dont_touch, so that later repair touches only the patch, and
-  the changed nets are routed again (incremental global routing, detailed
-  routing, antenna repair) and extracted.
+  leaf's parent, and the registers go into always-on chain 8. The changed
+  nets are routed again (incremental global routing, detailed routing,
+  antenna repair) and extracted.
+- `flow/weak_repair.tcl` repairs the patch on the extracted parasitics in a
+  session of its own, with every net of the start design dont_touch and any
+  start cell that the resizer sizes given its own cell back, so that only the
+  patch changes: the event runs about 1.8 mm from the output port to the
+  register block and needs buffers.
 - The flow's own ECO (`flow/eco.tcl`, which runs a repair round only where a
   class misses), finishing, GDS and clock report then run on that layout in
   `build/weak/flow` (`make weak`).
