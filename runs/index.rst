@@ -292,6 +292,30 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 895,626
      - 52.2%
      - repeat of the whole flow after the release notes
+   * - r23
+     - ``6d1673c``
+     - one ``make signoff`` from a clean checkout: ``SIGNOFF PASS``
+     - +0.117
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 55,597
+     - 895,664
+     - 52.2%
+     - repeatable ECO legalization (the third result of the old order)
+   * - r24
+     - ``be3d9a8``
+     - one ``make signoff`` from a clean checkout: ``SIGNOFF PASS``
+     - +0.117
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 55,593
+     - 895,642
+     - 52.2%
+     - repeatable ECO legalization (the fix)
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude
