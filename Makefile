@@ -201,8 +201,11 @@ $(WEAK_SOURCES)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.sv
 	python3 eco/design_copy.py $(WEAK_SOURCES)/design.json $(WEAK_SOURCES)
 weak-sources: $(WEAK_SOURCES)/design.json
 
+# Yosys runs here directly: a sub-make with FLOW_BUILD=$(WEAK)/synth would find this rule for its own synth.v.
 $(WEAK)/synth/synth.v: $(WEAK_SOURCES)/design.json flow/synth.tcl flow/settings.tcl
-	$(MAKE) FLOW_BUILD=$(WEAK)/synth RTL_FILES="$(WEAK_RTL)" synth
+	mkdir -p $(WEAK)/synth
+	env FLOW_BUILD=$(WEAK)/synth RTL_FILES="$(WEAK_RTL)" yosys -q -l $(WEAK)/synth/synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -20 $(WEAK)/synth/synth.log; exit 1; }
 weak-synth: $(WEAK)/synth/synth.v
 
 $(WEAK_FLOW)/patch.tcl: $(WEAK)/synth/synth.v build/flow/final.v flow/weak_patch.py
