@@ -213,7 +213,9 @@ $(WEAK_FLOW)/patch.tcl: $(WEAK)/synth/synth.v build/flow/final.v flow/weak_patch
 	python3 flow/weak_patch.py $< build/flow/final.v $(SLOW_LIB) $@ '$(WEAK_READ_NETS)' > $(WEAK_FLOW)/patch.log || { cat $(WEAK_FLOW)/patch.log; exit 1; }
 	@cat $(WEAK_FLOW)/patch.log
 
+# The grid is release 1.0's, so its taps come along for the hand-off's abstract.
 $(WEAK_FLOW)/weak_routed.odb: build/flow/final.odb $(WEAK_FLOW)/patch.tcl flow/weak.tcl $(FLOW_COMMON)
+	cp build/flow/power_sources.toml $(WEAK_FLOW)/
 	/usr/bin/time -f 'weak %e s %M kB' -a -o $(WEAK_FLOW)/stage_times.txt env FLOW_BUILD=$(WEAK_FLOW) WEAK_START=build/flow/final.odb \
 	  $(OPENROAD) flow/weak.tcl > $(WEAK_FLOW)/weak.log 2>&1 || { tail -30 $(WEAK_FLOW)/weak.log; exit 1; }
 	@tail -1 $(WEAK_FLOW)/stage_times.txt
