@@ -12,7 +12,49 @@ These notes give what the chip team must provide and what it may rely on. The
 ports, registers and sequencing are defined in the interface specification,
 and the floorplan and budgets in the specification. Measured figures come from
 run r21 (commit ``d471b0e``), one ``make signoff`` that ended in
-``SIGNOFF PASS``, unless another run is named.
+``SIGNOFF PASS``, unless another run is named. What release 1.1 changes is
+in the next section.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Run
+     - Change
+   * - 1.0
+     - r21
+     - first release
+   * - 1.0.1
+     - r25
+     - release 1.0 rebuilt with a fix of the flow that makes its ECO repeat;
+       same RTL, ports, constraints and grid, and figures within r21's record
+       (setup +0.117 ns, hold +0.069 ns, 70.34 mW)
+   * - 1.1
+     - r25
+     - the ``WEAK`` counter at 0x16 (interface specification, Registers), by
+       an ECO on release 1.0.1's layout
+
+For the chip, release 1.1 changes only what follows; ports, pins, pin order,
+outline, grid and taps are release 1.0's, and sign-off's frozen check found
+no start cell moved, removed or resized.
+
+* Register ``WEAK`` (0x16) counts estimate records sent with
+  ``est_flags[0]`` set. A read of 0x16 returns 0 in releases 1.0 and 1.0.1.
+* Scan chain 8 has 796 flops (778 before). The 18 new registers sit between
+  ``u_aon.u_regs.counter[66]`` and ``counter[42]``; the hand-off netlist is
+  the reference for the order.
+* The always-on tree has 18 more sinks and three more leaf buffers.
+* Run r25's figures for release 1.1: setup +0.040 ns at the slow corner (the
+  new counter's read path), hold +0.069 ns fast, +0.124 ns typical and
+  +0.215 ns slow, 70.39 mW on the workload, static IR drop 0.52% on
+  ``VDD``, 0.86% on ``VDD_SW`` and 1.116% on ``VSS``, clock slew 98.6 ps,
+  port registers within 0.302 ns of the mean, 55,726 cells.
+* The views come from ``make signoff-1.1`` in ``build/handoff/1.1``, with
+  the manifest ``runs/release_1.1_r25_manifest.txt``; release 1.0.1's are in
+  ``build/handoff/1.0.1`` (``runs/release_1.0.1_r25_manifest.txt``).
 
 Supplies
 --------

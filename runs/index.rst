@@ -316,6 +316,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 895,642
      - 52.2%
      - repeatable ECO legalization (the fix)
+   * - r25
+     - ``f33e00c``
+     - ``make signoff``: release 1.0.1 ``SIGNOFF PASS``; the ECO stopped at the patched synthesis and ran by hand at ``53df687``: release 1.1 ``SIGNOFF PASS``
+     - +0.040
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 55,726
+     - 897,879
+     - 52.2%
+     - release 1.1, the WEAK counter by ECO (figures of release 1.1; release 1.0.1 as r24)
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

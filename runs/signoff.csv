@@ -1,15 +1,29 @@
 name,figure,value
 bte,bench_burst_cycles,530
-bte,cell_area_um2,895675
+bte,cell_area_um2,895642
 bte,core_area_um2,3.46076e+06
 bte,die_area_um2,3.62171e+06
 bte,excepted_endpoints,1850
 bte,exceptions,17
-bte,hold_slack_ns,0.072365
+bte,hold_slack_ns,0.069499
 bte,max_delays_ns,8.695
 bte,period_ns,8.695
-bte,power_mw,70.3421
-bte,setup_slack_ns,0.117773
+bte,power_mw,70.3411
+bte,setup_slack_ns,0.116808
 bte,synth_cells,41782
 bte,timed_endpoints,40326
-bte,wire_length_um,3.43647e+06
+bte,wire_length_um,3.43622e+06
+bte_weak,bench_burst_cycles,530
+bte_weak,cell_area_um2,897879
+bte_weak,core_area_um2,3.46076e+06
+bte_weak,die_area_um2,3.62171e+06
+bte_weak,excepted_endpoints,1886
+bte_weak,exceptions,17
+bte_weak,hold_slack_ns,0.069499
+bte_weak,max_delays_ns,8.695
+bte_weak,period_ns,8.695
+bte_weak,power_mw,70.3904
+bte_weak,setup_slack_ns,0.039907
+bte_weak,synth_cells,41911
+bte_weak,timed_endpoints,40488
+bte_weak,wire_length_um,3.45536e+06

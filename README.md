@@ -14,27 +14,41 @@ switched supply behind clamps.
 The picture shows the floorplan of run r21's finished layout without its
 routing: always-on cells cyan, switched cells blue, the eight burst-buffer
 SRAMs yellow and the four branch-metric SRAMs magenta, with the pin groups on
-the south and west edges (`make floorplan-picture`). The routed layout is in
-`doc/layout.png` (`make picture`).
+the south and west edges (`make floorplan-picture`). The routed layout of
+release 1.1 (run r25) is in `doc/layout.png` (`make picture FLOW_BUILD=build/weak/flow
+-o build/weak/flow/route.odb`).
 
-**Status: signed off, release 1.0.** The figures below come from run r21, one
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `d471b0e`
-beside the project checkout, so that the lock was compared. Its verdict was
-`SIGNOFF PASS` in all three modes (func, sleep, shift): 29 checks passed, and
-frozen, rebuilt, levels, faults and record had nothing to judge. The own
-checks on its final netlist and the hand-off views of its layout passed in the
-same target (`runs/r21_signoff_pass.rst`; `runs/signoff.csv` is its
-`--record`), and `signoff run signoff/bte.toml --release` on the same build
-passed the release bars (30 checks, the goals and the record among them).
-Release 1.0 is tagged `v1.0` at `d471b0e`, the commit of run r21. The
-README, records and pictures at the tag predate the run; they were written
-from it in the commits that follow on the main branch, which change no RTL,
-flow script, constraint or sign-off configuration.
-A second whole run at `3eb7849` (r22, the same flow) also passed sign-off on
-its build, with setup +0.112 ns and hold +0.070 ns; its ECO's legalization did
-not repeat r21's, so the two layouts differ slightly
-(`runs/r22_repeat_at_the_release_notes.rst`). `signoff/pending` is empty. What the sign-off command and the project left
-unchecked is listed in that record (Skipped, waived or left out) and in the
+**Status: release 1.1 signed off on run r25's build, not yet by one `make
+signoff`; release 1.0.1 signed off in run r25.** Release 1.1 adds the
+`WEAK` counter at 0x16 as an ECO on release 1.0's layout (below). Run r25, one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `f33e00c`
+beside the project checkout (lock compared), rebuilt release 1.0's layout
+byte for byte as run r24 had, and signed it off as release 1.0.1 (`SIGNOFF
+PASS`, 29 checks, own checks and hand-off views passed). Its ECO part then
+stopped at the patched synthesis, through a fault of the Makefile that
+`53df687` mends, so release 1.1's steps ran by hand on the same build:
+`SIGNOFF PASS bte_weak: 30 passed` in all three modes, with the frozen check
+and the ECO's size goals, and its own checks and hand-off views passed
+(`runs/r25_release_1.1_eco.rst`). One whole `make signoff` at the present
+commit is still needed before release 1.1 stands on its own. `runs/signoff.csv`
+is r25's `--record` of both releases. `signoff/pending` is empty.
+
+| Release | Layout built at | Run | Verdict | Setup (slow) | Hold (fast) | Cells | Hand-off manifest |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `d471b0e` | r21 | `SIGNOFF PASS`, one `make signoff` | +0.118 ns | +0.072 ns | 55,599 | `runs/release_1.0_r21_manifest.txt` |
+| 1.0.1 | `f33e00c` | r25 | `SIGNOFF PASS`, in one `make signoff` | +0.117 ns | +0.069 ns | 55,593 | `runs/release_1.0.1_r25_manifest.txt` |
+| 1.1 | `f33e00c` (base), ECO at `53df687` | r25 | `SIGNOFF PASS`, ECO steps by hand | +0.040 ns | +0.069 ns | 55,726 | `runs/release_1.1_r25_manifest.txt` |
+
+Release 1.0 is the first release, at commit `d471b0e` (tagged `v1.0` in
+the project's own repository; the tag does not travel with the main branch).
+Release 1.0.1 is release 1.0's RTL and constraints with one fix of the
+released flow (`be3d9a8`): the ECO's SRAM clock trim ordered registers by the
+memory addresses in their handles, so its legalization gave three layouts in
+runs r21 to r23; it now repeats (`runs/r24_repeatable_eco.rst`). No
+rebuild reproduces r21's files exactly, so release 1.0's manifest is r21's
+own. The figures in the table below are release 1.0's (run r21); release
+1.1's are in its record and in the integration notes. What the sign-off
+command and the project left unchecked is listed in the records and in the
 integration notes (What is not signed off). The RTL is frozen (below).
 
 ## Targets and results
