@@ -162,8 +162,12 @@ has 796 flops; 153 nets were routed again.
      - 9, 2
      - 0, 0
 
-The repair added 16 buffers on the event's net and gave two start cells that
-the resizer had sized their own cells back; the flow's ECO then found no miss
+The repair's ``repair_design`` inserted 16 buffers on 9 nets of the patch
+(the event's net among them) and sized 2 cells, which were start cells and got
+their own cells back. After it no setup endpoint missed on the estimates, and
+the hold repair found 9 endpoints under its 0.08 ns margin that it could not
+mend with the start nets held (RSZ-0064); at extraction hold was +0.069 ns,
+as before the patch. The flow's ECO then found no miss
 of any class (``ECO not needed``), so its clock trims did not run.
 ``build/weak/flow/stage_digests.txt``: route and eco ``a9894346c65a5b75``
 (DEF ``44bb168575f97423``), final ``888c24e2690026fc`` (DEF
@@ -222,6 +226,12 @@ chains of 45 to 796 flops, and SRAM clocks within 0.115 ns. The hand-off
 views passed the abstract check (178 signal pins, 15 taps) and its self-test;
 their manifest is ``runs/release_1.1_r25_manifest.txt``. ``runs/signoff.csv``
 holds both releases' records from this run.
+
+The release bars were then run on the same build, each in its own folder:
+``signoff run signoff/bte.toml --release`` gave ``SIGNOFF PASS bte: 30
+passed`` (goals 2 of 2, record 16 of 16) and ``signoff run
+signoff/bte_weak.toml --release`` gave ``SIGNOFF PASS bte_weak: 31 passed``
+(goals 7 of 7, record 16 of 16).
 
 What failed or went unchecked
 -----------------------------

@@ -29,7 +29,9 @@ stopped at the patched synthesis, through a fault of the Makefile that
 `53df687` mends, so release 1.1's steps ran by hand on the same build:
 `SIGNOFF PASS bte_weak: 30 passed` in all three modes, with the frozen check
 and the ECO's size goals, and its own checks and hand-off views passed
-(`runs/r25_release_1.1_eco.rst`). One whole `make signoff` at the present
+(`runs/r25_release_1.1_eco.rst`). `signoff run --release` on that build
+passed for both releases (`bte`: 30 checks, `bte_weak`: 31, goals and record
+among them). One whole `make signoff` at the present
 commit is still needed before release 1.1 stands on its own. `runs/signoff.csv`
 is r25's `--record` of both releases. `signoff/pending` is empty.
 
