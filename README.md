@@ -137,8 +137,9 @@ its own extraction). It then runs
 the whole sign-off, `signoff run signoff/bte.toml`, in all three modes, the
 project's own checks on the final netlist (`make own-checks NETLIST=build/flow/final.v`,
 which also holds each SRAM's clock to 0.2 ns of its read registers in the clock
-report), and `make handoff` on the same layout. The target fails when any of the
-three fails. `make signoff SIGNOFF_FLAGS=--record`
+report), and `make handoff` on the same layout, as `make signoff-1.0`; it then
+applies and signs off release 1.1's ECO (below). The target fails when any
+step of either release fails. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. A release takes two steps on one build: `make
 signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/bte.toml --release
 --out build/signoff/release`, which holds the build to the figures just
