@@ -28,12 +28,12 @@ Releases
      - r21
      - first release
    * - 1.0.1
-     - r25
+     - r26
      - release 1.0 rebuilt with a fix of the flow that makes its ECO repeat;
        same RTL, ports, constraints and grid, and figures within r21's record
        (setup +0.117 ns, hold +0.069 ns, 70.34 mW)
    * - 1.1
-     - r25
+     - r26
      - the ``WEAK`` counter at 0x16 (interface specification, Registers), by
        an ECO on release 1.0.1's layout
 
@@ -47,14 +47,15 @@ no start cell moved, removed or resized.
   ``u_aon.u_regs.counter[66]`` and ``counter[42]``; the hand-off netlist is
   the reference for the order.
 * The always-on tree has 18 more sinks and three more leaf buffers.
-* Run r25's figures for release 1.1: setup +0.040 ns at the slow corner (the
+* Run r26's figures for release 1.1 (commit ``2df9ac4``, the same layout as
+  run r25's): setup +0.040 ns at the slow corner (the
   new counter's read path), hold +0.069 ns fast, +0.124 ns typical and
   +0.215 ns slow, 70.39 mW on the workload, static IR drop 0.52% on
   ``VDD``, 0.86% on ``VDD_SW`` and 1.116% on ``VSS``, clock slew 98.6 ps,
   port registers within 0.302 ns of the mean, 55,726 cells.
 * The views come from ``make signoff-1.1`` in ``build/handoff/1.1``, with
-  the manifest ``runs/release_1.1_r25_manifest.txt``; release 1.0.1's are in
-  ``build/handoff/1.0.1`` (``runs/release_1.0.1_r25_manifest.txt``).
+  the manifest ``runs/release_1.1_r26_manifest.txt``; release 1.0.1's are in
+  ``build/handoff/1.0.1`` (``runs/release_1.0.1_r26_manifest.txt``).
 
 Supplies
 --------

@@ -9,37 +9,35 @@ and streams the burst to the detector with its estimate record. The block is
 flat, in IHP SG13G2 at 115 MHz, with twelve SRAMs, and its estimator sits on a
 switched supply behind clamps.
 
-![Floorplan of the finished layout, run r21](doc/floorplan.png)
+![Floorplan of release 1.1's finished layout, run r26](doc/floorplan.png)
 
-The picture shows the floorplan of run r21's finished layout without its
-routing: always-on cells cyan, switched cells blue, the eight burst-buffer
-SRAMs yellow and the four branch-metric SRAMs magenta, with the pin groups on
-the south and west edges (`make floorplan-picture`). The routed layout of
-release 1.1 (run r25) is in `doc/layout.png` (`make picture FLOW_BUILD=build/weak/flow
--o build/weak/flow/route.odb`).
+The picture shows the floorplan of release 1.1's finished layout (run r26)
+without its routing: always-on cells cyan, switched cells blue, the eight
+burst-buffer SRAMs yellow and the four branch-metric SRAMs magenta, with the
+pin groups on the south and west edges (`make floorplan-picture
+FLOW_BUILD=build/weak/flow -o build/weak/flow/route.odb`). The routed layout
+is in `doc/layout.png` (`make picture` with the same arguments).
 
-**Status: release 1.1 signed off on run r25's build, not yet by one `make
-signoff`; release 1.0.1 signed off in run r25.** Release 1.1 adds the
-`WEAK` counter at 0x16 as an ECO on release 1.0's layout (below). Run r25, one
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `f33e00c`
-beside the project checkout (lock compared), rebuilt release 1.0's layout
-byte for byte as run r24 had, and signed it off as release 1.0.1 (`SIGNOFF
-PASS`, 29 checks, own checks and hand-off views passed). Its ECO part then
-stopped at the patched synthesis, through a fault of the Makefile that
-`53df687` mends, so release 1.1's steps ran by hand on the same build:
-`SIGNOFF PASS bte_weak: 30 passed` in all three modes, with the frozen check
-and the ECO's size goals, and its own checks and hand-off views passed
-(`runs/r25_release_1.1_eco.rst`). `signoff run --release` on that build
-passed for both releases (`bte`: 30 checks, `bte_weak`: 31, goals and record
-among them). One whole `make signoff` at the present
-commit is still needed before release 1.1 stands on its own. `runs/signoff.csv`
-is r25's `--record` of both releases. `signoff/pending` is empty.
+**Status: release 1.1 signed off at commit `2df9ac4` in run r26, one `make
+signoff`.** Release 1.1 adds the `WEAK` counter at 0x16 as an ECO on
+release 1.0's layout (below). Run r26, `make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=8 RUN=r26` from a fresh clone of `2df9ac4` beside the project
+checkout (lock compared) with an empty `build/`, rebuilt release 1.0's layout
+exactly as runs r24 and r25 had (every stage's database digest), signed it off
+as release 1.0.1, applied the ECO and signed the result off: `SIGNOFF PASS
+bte: 29 passed` and `SIGNOFF PASS bte_weak: 30 passed` in all three modes,
+with the frozen check and the ECO's size goals, and the own checks and
+hand-off views of both releases passed in the same target, which ended with
+exit 0 after 2 h 31 min. `signoff run --release` on that build then passed for
+both (`bte`: 30 checks, `bte_weak`: 31, goals and record among them). The
+record is `runs/r26_release_1.1_one_make_signoff.rst`; `runs/signoff.csv` is
+r26's `--record` of both releases. `signoff/pending` is empty.
 
-| Release | Layout built at | Run | Verdict | Setup (slow) | Hold (fast) | Cells | Hand-off manifest |
+| Release | Commit | Run | Verdict | Setup (slow) | Hold (fast) | Cells | Hand-off manifest |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `d471b0e` | r21 | `SIGNOFF PASS`, one `make signoff` | +0.118 ns | +0.072 ns | 55,599 | `runs/release_1.0_r21_manifest.txt` |
-| 1.0.1 | `f33e00c` | r25 | `SIGNOFF PASS`, in one `make signoff` | +0.117 ns | +0.069 ns | 55,593 | `runs/release_1.0.1_r25_manifest.txt` |
-| 1.1 | `f33e00c` (base), ECO at `53df687` | r25 | `SIGNOFF PASS`, ECO steps by hand | +0.040 ns | +0.069 ns | 55,726 | `runs/release_1.1_r25_manifest.txt` |
+| 1.0.1 | `2df9ac4` | r26 | `SIGNOFF PASS`, one `make signoff` | +0.117 ns | +0.069 ns | 55,593 | `runs/release_1.0.1_r26_manifest.txt` |
+| 1.1 | `2df9ac4` | r26 | `SIGNOFF PASS`, in the same `make signoff` | +0.040 ns | +0.069 ns | 55,726 | `runs/release_1.1_r26_manifest.txt` |
 
 Release 1.0 is the first release, at commit `d471b0e` (tagged `v1.0` in
 the project's own repository; the tag does not travel with the main branch).
@@ -48,41 +46,42 @@ released flow (`be3d9a8`): the ECO's SRAM clock trim ordered registers by the
 memory addresses in their handles, so its legalization gave three layouts in
 runs r21 to r23; it now repeats (`runs/r24_repeatable_eco.rst`). No
 rebuild reproduces r21's files exactly, so release 1.0's manifest is r21's
-own. The figures in the table below are release 1.0's (run r21); release
-1.1's are in its record and in the integration notes. What the sign-off
-command and the project left unchecked is listed in the records and in the
-integration notes (What is not signed off). The RTL is frozen (below).
+own. Run r25 signed release 1.1 off first, with its ECO steps run by hand
+(`runs/r25_release_1.1_eco.rst`); r26 gave the same layout, and its views
+differ from r25's only in the time stamps of the GDS and SPEF files. What the
+sign-off command and the project left unchecked is listed in the records and
+in the integration notes (What is not signed off). The RTL is frozen (below).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there, with details in each run's record. Routed figures are sign-off's (run r21),
+there, with details in each run's record. Routed figures are release 1.1's sign-off (run r26),
 with the kit's extraction rules at the slow (1.08 V, 125 C, 1.12 times the
 capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | routed setup +0.118 ns at the slow corner (the trellis loop), +2.08 ns typical, +3.03 ns fast | run r21, sign-off |
-| Hold, every corner | 0 ns with 50 ps uncertainty | +0.072 ns fast, +0.137 ns typical, +0.210 ns slow | run r21, sign-off |
-| Trellis loop | one cycle | placed +0.11 ns, routed +0.118 ns | run r21, detail stage and sign-off |
-| SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.02 ns (256x64) | run r21, detail stage |
-| SRAM clock against its read registers | 0.2 ns | 0.115 ns worst on the finished layout (0.074 ns after the tree) | run r21, `tests/check_sram_skew.py` on the report of `make clock-report` |
-| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.303 ns worst (slow corner) | run r21, sign-off |
-| Clock slew | 150 ps at the typical corner | 98.2 ps worst | run r21, sign-off |
-| Global routing | no overflow | 0 (3.44 m of wire after detailed routing) | run r21 |
-| DRC, LVS | clean | 0 markers; LVS matches (SRAMs as black boxes) | run r21, sign-off |
-| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r21, sign-off `constrained` |
+| Core clock | 115 MHz (8.695 ns) | routed setup +0.040 ns at the slow corner (the `WEAK` read path), +2.10 ns typical, +3.04 ns fast | run r26, sign-off |
+| Hold, every corner | 0 ns with 50 ps uncertainty | +0.069 ns fast, +0.124 ns typical, +0.215 ns slow | run r26, sign-off |
+| Trellis loop | one cycle | placed +0.11 ns, routed +0.117 ns | run r26, detail stage and sign-off |
+| SRAM read paths | one cycle after clock-to-output | placed +1.30 ns (512x32), +2.02 ns (256x64) | run r26, detail stage |
+| SRAM clock against its read registers | 0.2 ns | 0.115 ns worst on the finished layout | run r26, `tests/check_sram_skew.py` on the report of `make clock-report` |
+| Port registers against the mean clock arrival | 3% of the period or 0.5 ns | 0.302 ns worst (slow corner) | run r26, sign-off |
+| Clock slew | 150 ps at the typical corner | 98.6 ps worst | run r26, sign-off |
+| Global routing | no overflow | 0 (3.46 m of wire after detailed routing) | run r26 |
+| DRC, LVS | clean | 0 markers; LVS matches (SRAMs as black boxes) | run r26, sign-off |
+| Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r26, sign-off `constrained` |
 | Throughput | one burst per 560 cycles | 530 cycles (`FIGURE burst_cycles`) | bench run `test=workload` |
-| Power | | 70.34 mW on the workload, typical corner (VDD 7.23, VDD_SW 63.11) | run r21, sign-off |
-| Static IR drop | 2% at 1.25 times full load, held as 1.6% at the workload's power | VDD 0.52%, VDD_SW 0.87%, VSS 1.11% at the workload's power; not run at 1.25 times, where linear scaling gives 0.65%, 1.08%, 1.38% | run r21, sign-off |
-| Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r21 |
-| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r21 |
-| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r21 |
+| Power | | 70.39 mW on the workload, typical corner (VDD 7.36, VDD_SW 63.0, the IR step's totals) | run r26, sign-off |
+| Static IR drop | 2% at 1.25 times full load, held as 1.6% at the workload's power | VDD 0.52%, VDD_SW 0.86%, VSS 1.12% at the workload's power; not run at 1.25 times, where linear scaling gives 0.65%, 1.08%, 1.40% | run r26, sign-off |
+| Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r26 |
+| Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r26 |
+| Four-state reset, final netlist | no unknown control output after reset | passes with `pwr_good` high and low | `tests/xsim_reset`, run r26 |
 | Utilization | 53% | 52.2% (placed scan netlist) | run r12, floorplan check |
-| Cells | ceiling 62,000 | 55,599 after routing (895,675 um2), fill aside | run r21 |
-| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 778 flops; 878 bits shift through the final netlist | `tests/scan_shift`, run r21 |
-| Coverage | 90% lines and branches | 99.63% lines, 99.05% branches | sign-off `coverage`, CI |
-| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off `mutants`, CI |
+| Cells | ceiling 62,000 | 55,726 after routing (897,879 um2), fill aside | run r26 |
+| Scan | full scan, ten chains, each in one domain | ten chains of 45 to 796 flops; 896 bits shift through the final netlist | `tests/scan_shift`, run r26 |
+| Coverage | 90% lines and branches | 99.63% lines, 98.84% branches (patched design) | sign-off `coverage`, run r26 and CI |
+| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (default draw) | sign-off `mutants`, run r26 and CI |
 
 The surviving mutant holds a branch-word bit of slot 1 in a collector at 1: the
 trellis reads only slots 0 and 2, since the arithmetic makes slots 1 and 3
@@ -141,10 +140,10 @@ report), and `make handoff` on the same layout, as `make signoff-1.0`; it then
 applies and signs off release 1.1's ECO (below). The target fails when any
 step of either release fails. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. A release takes two steps on one build: `make
-signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/bte.toml --release
---out build/signoff/release`, which holds the build to the figures just
+signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/bte_weak.toml --release
+--out build/signoff/release-1.1` (and `signoff/bte.toml` for release 1.0.1), which holds the build to the figures just
 recorded and to the goals; the command refuses both flags in one run. The flow takes about 2 hours at 8 threads
-(run r21: routing 48 minutes with repair at global route, the ECO 28) and the sign-off run about 40 minutes,
+(run r26: 81 minutes, routing 35 with repair at global route, the ECO 19; the whole target with both releases 2 h 31 min) and the sign-off run about 40 minutes,
 most of it the KLayout DRC deck. Stages save a database each (`make cts`,
 `make route` and so on restart from the one that changed), and
 `FLOW_THREADS` pins the thread count (8 unless set).
