@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=single",

@@ -734,3 +734,99 @@ in the switched domain, chain 8 in the always-on ``clk_core`` logic and chain 9
 on ``clk_host``. The scan ports stand in the RTL with their outputs tied low
 until the flow stitches the chains. The switched chains' outputs pass clamps.
 No chain ends on a synchronizer's first stage.
+
+Testbench
+---------
+
+The top-level testbench ``bte_tb`` drives every port from the interface
+specification and checks every output against a model of it. Each run is one
+``+test=`` value of ``design.json``. Every run checks the following throughout:
+
+* Every estimate record taken on ``est_`` is compared field by field with the
+  reference model's record for the vector that its burst carried, with
+  ``est_flags[0]`` recomputed from the ``THRESHOLD`` in force. Every burst
+  that opens carries a vector, so a record without one fails the run.
+* Every ``out_`` beat is compared with the word written, in order, with
+  ``out_sob``, ``out_eob`` and ``out_trunc`` where the ingress rules put them,
+  and records leave in the order of the ``out_sob`` beats.
+* Valid signals hold their fields until taken, ``pwr_dn_ready`` excludes
+  ``in_ready``, ``est_valid`` and ``out_valid``, and nothing moves for 6,000
+  cycles with bursts in flight only where a test allows it.
+* ``in_ready`` rises exactly 22 cycles after the first ``clk_core`` edge that
+  samples ``rst_core_n`` high with ``pwr_good`` high, exactly 20 cycles after
+  the first edge that samples ``pwr_good`` high after a reset with the rail
+  low, and exactly 18 cycles after ``pwr_dn_ready`` falls. ``pwr_dn_ready``
+  falls exactly 2 cycles after the first edge that samples ``pwr_good`` high
+  after a rail cycle with ``power_on`` at 1. These follow from the two-flop
+  synchronizers, one edge into ``RESTART`` and its 18 cycles.
+* The host monitor checks the four-phase handshake and that ``host_rdata``
+  changes only with a new ``host_ack``.
+* At idle points the counters, ``STATUS``, ``BUFFER_STATUS`` and
+  ``CARRIER_STATE_c`` are read and compared with the model, and
+  ``CARRIER_STATE_c`` must read 0 for a carrier with no open burst.
+
+Each run ends with a line that counts the records checked and the vectors they
+came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Traffic and checks of its own
+   * - ``workload``
+     - Six carriers in aligned slots, 30 whole bursts with ``in_valid`` held
+       high. Prints ``FIGURE burst_cycles`` (mean interval between records,
+       at most 560) and gives the activity for power.
+   * - ``single``
+     - One carrier at full rate, then eight closed bursts that must stream one
+       beat a cycle. Then every vector once, on carriers 0 to 5 in turn with
+       lengths from the UW window to 512 beats, the vectors of three other UW
+       patterns (``UW_0`` to ``UW_3`` written while ``BUFFER_STATUS`` is 0),
+       and ``THRESHOLD`` at the metric less one, the metric and the metric
+       plus one for the smallest, median and largest metric of the set.
+   * - ``staggered``
+     - Six carriers in staggered slots with short and whole bursts.
+   * - ``slow_fast``
+     - A slow carrier must not hold back a fast one's bursts.
+   * - ``stalls``
+     - Random ``est_ready`` and ``out_ready``, long stalls of each, eight
+       buffers held so that a ninth start waits, every buffer reused behind a
+       slow detector, five bursts of one carrier behind a stalled egress, a
+       third record behind a full estimate port, and open bursts streamed
+       while they are open.
+   * - ``malformed``
+     - Short and long bursts, unknown and disabled carriers, beats with no
+       open burst, start beats on open bursts (short bursts of every carrier
+       closed by a start), enable cleared on an open burst, then a power-down.
+   * - ``core_reset``
+     - ``rst_core_n`` in mid-traffic with an access waiting, every register
+       after it, an access in the first host cycle after it, and 31 short
+       resets swept across the acknowledge of a ``THRESHOLD`` write: a write
+       completed before the reset must not be carried out again.
+   * - ``host_reset``
+     - ``rst_host_n`` at four points of a ``DRAIN_LIMIT`` write, as a short
+       pulse and over several host cycles, each followed by an access in the
+       first host cycle after it.
+   * - ``power``
+     - Drain with traffic and a drain limit of 0x40, power-up before and
+       after ``pwr_good`` returns, a request in the cycle after
+       ``pwr_dn_ready``, ``power_on`` back to 1 in ``DRAIN``, drain limits of
+       3 and 0x100 with the close within 16 cycles of limit x 16, loss of
+       ``pwr_good`` in a drain, in mid-traffic at three points and with
+       records waiting on ``est_`` (no record may show after it).
+   * - ``registers``
+     - Reset values with the rail low, read-write patterns, writes to
+       read-only and unmapped addresses, every counter's event, clear,
+       clear and read in the cycle of an event and saturation, enables
+       cleared against beats and set against starts, every enable cleared
+       together with open bursts on the carriers below a streaming one, and
+       ``CARRIER_STATE`` with open bursts.
+   * - ``random``
+     - Mixed traffic from seven sources with random lengths, gaps, tags,
+       readies and thresholds, with counters and ``STATUS`` read during it.
+       Runs with seeds 1 and 2.
+
+Release 1.1's testbench adds the ``WEAK`` counter to the ``registers`` run
+(event, clear, read and clear in the cycle of an event) and a saturation run
+on the RTL alone, through a wrapper that presets the counter.

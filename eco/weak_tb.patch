@@ -1,7 +1,7 @@
 diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
 --- a/tb/bte_tb.sv
 +++ b/tb/bte_tb.sv
-@@ -445,6 +445,7 @@
+@@ -493,6 +493,7 @@
      record_cycles.push_back(core_cycle);
      if (record_queue.size() == 1) watch_first_beat(burst);
      count[COUNT_BURSTS]++;
@@ -9,7 +9,7 @@ diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
    endfunction
  
    function automatic void model_out_beat(input logic [31:0] data, input logic [2:0] carrier, input bit sob, input bit eob, input bit trunc);
-@@ -627,6 +628,7 @@
+@@ -682,6 +683,7 @@
    int          out_mode;
    int          est_percent;
    int          out_percent;
@@ -17,7 +17,7 @@ diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
    bit          flush_allowed;
    bit          down_allowed;
    bit          up_requested;
-@@ -763,7 +765,7 @@
+@@ -870,7 +872,7 @@
                 core_cycle, in_valid, in_ready, est_valid, out_valid, pwr_dn_ready, in_flight);
  
      // INPUTS FOR THE NEXT EDGE
@@ -26,7 +26,7 @@ diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
      out_ready = ready_choice(out_mode, out_percent);
      if (!holding) pick_beat();
      in_valid = holding;
-@@ -1245,6 +1247,14 @@
+@@ -1364,6 +1366,14 @@
      pwr_good = 1'b1;
    endtask
  
@@ -41,8 +41,8 @@ diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
    // TESTS
    `include "bte_tb_tests.svh"
  
-@@ -1286,6 +1296,9 @@
-     restart_deadline = 0;
+@@ -1411,6 +1421,9 @@
+     down_fall_expected_at = -1;
      stall_cycles   = 0;
      stall_exempt   = 1'b0;
 +    est_take_cycle = -1;
@@ -51,7 +51,7 @@ diff -ruN a/tb/bte_tb.sv b/tb/bte_tb.sv
      last_est_valid = 1'b0;
      last_out_valid = 1'b0;
      last_down_ready = 1'b0;
-@@ -1322,7 +1335,13 @@
+@@ -1452,7 +1465,13 @@
        "core_reset": test_core_reset();
        "host_reset": test_host_reset();
        "power":      test_power();
@@ -107,8 +107,8 @@ diff -ruN a/tb/bte_tb_pkg.sv b/tb/bte_tb_pkg.sv
 diff -ruN a/tb/bte_tb_tests.svh b/tb/bte_tb_tests.svh
 --- a/tb/bte_tb_tests.svh
 +++ b/tb/bte_tb_tests.svh
-@@ -829,6 +829,225 @@
-     final_checks();
+@@ -1137,6 +1137,225 @@
+     write(ADDR_CARRIER_EN, 16'h003F);
    endtask
  
 +  // WEAK COUNTER
@@ -333,7 +333,7 @@ diff -ruN a/tb/bte_tb_tests.svh b/tb/bte_tb_tests.svh
    // RANDOM MIXED TRAFFIC
    task automatic random_item(input int source, input int tag);
      int choice;
-@@ -873,7 +1092,7 @@
+@@ -1181,7 +1400,7 @@
          else if (mode < 9) set_readies(READY_RANDOM, pick_range(30, 90), READY_RANDOM, pick_range(30, 90));
          else set_readies(READY_RANDOM, 70, READY_NEVER, 0);
          tick(pick_range(200, 500));

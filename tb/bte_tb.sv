@@ -131,6 +131,8 @@ module bte_tb;
   endfunction
 
   task automatic finish_test();
+    $display("records checked against the reference model: %0d, from %0d of %0d vectors, flags set: %0d %0d; restart cycles checked: %0d",
+             records_checked, vectors_seen(), vector_count + uw_vector_count, flag_seen[0], flag_seen[1], restarts_checked);
     if (errors == 0) begin
       $display("run %s ended at cycle %0d", test_name, core_cycle);
       $display("BENCH PASS");
@@ -196,11 +198,52 @@ module bte_tb;
     $display("vectors: %0d bursts, UW pattern %016x, threshold %04x", vector_count, uw_pattern, file_threshold);
   endtask
 
+  // Vectors for other UW patterns follow the file's own, at indices vector_count and up, so
+  // next_vector never hands them out.
+  logic [64:0] vector_patterns [MAX_VECTORS];
+  int          uw_vector_count;
+
+  task automatic load_pattern_vectors();
+    int words;
+    int records;
+    int patterns;
+    for (int i = 0; i < MAX_VECTORS; i++) vector_patterns[i] = {1'b1, 64'h0};
+    $readmemh("tests/cases/uw_bursts.hex", vector_words, vector_count * BURST_WORDS);
+    $readmemh("tests/cases/uw_expected.hex", vector_records, vector_count);
+    $readmemh("tests/cases/uw_patterns.hex", vector_patterns, vector_count);
+    words = 0;
+    while (vector_count * BURST_WORDS + words < MAX_VECTORS * BURST_WORDS && !vector_words[vector_count * BURST_WORDS + words][32]) words++;
+    records = 0;
+    while (vector_count + records < MAX_VECTORS && !vector_records[vector_count + records][32]) records++;
+    patterns = 0;
+    while (vector_count + patterns < MAX_VECTORS && !vector_patterns[vector_count + patterns][64]) patterns++;
+    uw_vector_count = words / BURST_WORDS;
+    if (uw_vector_count == 0) fail("uw_bursts.hex holds no bursts");
+    if (records != uw_vector_count || patterns != uw_vector_count)
+      fail($sformatf("uw_expected.hex and uw_patterns.hex hold %0d records and %0d patterns for %0d bursts", records, patterns, uw_vector_count));
+    for (int v = 0; v < vector_count; v++) vector_patterns[v] = {1'b0, uw_pattern};
+    for (int v = vector_count; v < vector_count + uw_vector_count; v++)
+      if (vector_patterns[v][63:0] == uw_pattern) fail($sformatf("vector %0d of uw_bursts.hex uses the file's own UW pattern", v - vector_count));
+    $display("vectors for other UW patterns: %0d bursts", uw_vector_count);
+  endtask
+
   function automatic int next_vector();
     int vector;
     vector      = vector_next % vector_count;
     vector_next = vector_next + 1;
     return vector;
+  endfunction
+
+  // Records whose values were compared with the reference model, and the vectors they came from.
+  int          records_checked;
+  bit          vector_seen [MAX_VECTORS];
+  bit          flag_seen   [2];
+
+  function automatic int vectors_seen();
+    int total;
+    total = 0;
+    for (int i = 0; i < vector_count + uw_vector_count; i++) total += vector_seen[i];
+    return total;
   endfunction
 
   function automatic logic [3:0] record_timing(input int vector);
@@ -429,7 +472,10 @@ module bte_tb;
     end
     if (burst_length[burst] < WINDOW) fail($sformatf("record for %s before its UW window was written", burst_text(burst)));
     vector = burst_vector[burst];
-    if (vector >= 0) begin
+    if (vector < 0) fail($sformatf("record for %s, whose start beat carried no vector, so its value goes unchecked", burst_text(burst)));
+    else begin
+      records_checked++;
+      vector_seen[vector] = 1'b1;
       expected_flags[1] = record_timing(vector) == 4'd0 || record_timing(vector) == 4'd15;
       expected_flags[0] = $signed(record_metric(vector)) < $signed(model_threshold);
       if (model_threshold == file_threshold && expected_flags != record_flags(vector))
@@ -438,6 +484,8 @@ module bte_tb;
         fail($sformatf("record of %s from vector %0d: timing %0d phase %0d metric %0d flags %b, expected %0d %0d %0d %b",
                        burst_text(burst), vector, timing, phase, $signed(metric), flags, record_timing(vector), record_phase(vector),
                        $signed(record_metric(vector)), expected_flags));
+      if (expected_flags[0]) flag_seen[0] = 1'b1;
+      if (expected_flags[1]) flag_seen[1] = 1'b1;
     end
     if (trace) $display("cycle %0d: record of %s", core_cycle, burst_text(burst));
     burst_record[burst] = 1'b1;
@@ -584,6 +632,13 @@ module bte_tb;
     return plan;
   endfunction
 
+  // A burst that carries a given vector, whatever the rotation of next_vector.
+  function automatic void add_vector_burst(input int source, input int tag, input int length, input int vector);
+    int plan;
+    plan = add_plan(source, tag, length, 1'b1, 1'b1);
+    plan_vector[plan] = vector;
+  endfunction
+
   function automatic void add_burst(input int source, input int tag, input int length);
     void'(add_plan(source, tag, length, 1'b1, 1'b1));
   endfunction
@@ -644,6 +699,17 @@ module bte_tb;
   logic [37:0] last_out_fields;
   bit          last_down_ready;
   int          restart_deadline;
+  bit          last_in_ready;
+  int          reset_release_at;
+  int          ready_expected_at;
+  int          restarts_checked;
+  string       ready_reason;
+  int          down_fall_expected_at;
+
+  function automatic void expect_ready(input int cycle, input string reason);
+    ready_expected_at = cycle;
+    ready_reason      = reason;
+  endfunction
   int          history [HISTORY][COUNTERS];
 
   function automatic bit ready_choice(input int mode, input int percent);
@@ -674,6 +740,29 @@ module bte_tb;
       fail($sformatf("in_ready still low %0d cycles after the restart began", restart_cycles));
       restart_deadline = 0;
     end
+    // Exact restart cycles (interface specification, Power sequencing and Resets; specification,
+    // Clocks and resets): two edges of the reset synchronizer, two of the pwr_good synchronizer,
+    // one edge into RESTART, 18 cycles of RESTART, then ON with in_ready high.
+    if (!pwr_good) ready_expected_at = -1;
+    if (ready_expected_at >= 0) begin
+      if (in_ready) begin
+        restarts_checked++;
+        if (core_cycle != ready_expected_at)
+          fail($sformatf("in_ready rose %0d cycles from the expected cycle of the restart (%s)", core_cycle - ready_expected_at, ready_reason));
+        ready_expected_at = -1;
+      end else if (core_cycle >= ready_expected_at) begin
+        fail($sformatf("in_ready still low at the expected cycle of the restart (%s)", ready_reason));
+        ready_expected_at = -1;
+      end
+    end
+    if (down_fall_expected_at >= 0) begin
+      if (!pwr_dn_ready) restarts_checked++;
+      if (!pwr_dn_ready && core_cycle != down_fall_expected_at)
+        fail($sformatf("pwr_dn_ready fell %0d cycles from the expected cycle after pwr_good rose", core_cycle - down_fall_expected_at));
+      else if (pwr_dn_ready && core_cycle >= down_fall_expected_at)
+        fail("pwr_dn_ready still high three cycles after pwr_good rose with power_on 1 and pwr_good seen low");
+      if (!pwr_dn_ready || core_cycle >= down_fall_expected_at) down_fall_expected_at = -1;
+    end
     if (pwr_dn_ready && !last_down_ready) begin
       if (!down_allowed) fail("pwr_dn_ready rose with no power-down request and no loss of pwr_good");
       if (in_flight != 0 && !flush_allowed) fail($sformatf("pwr_dn_ready rose with %0d bursts in flight", in_flight));
@@ -681,6 +770,7 @@ module bte_tb;
     end
     if (pwr_dn_ready && !pwr_good) rail_cycled = 1'b1;
     if (!pwr_dn_ready && last_down_ready) begin
+      expect_ready(core_cycle + 18, "18 cycles after pwr_dn_ready fell");
       restart_cycles = 0;
       if (!rail_cycled) fail("pwr_dn_ready fell although pwr_good had not been low since it rose");
       if (good_cycles < 2) fail("pwr_dn_ready fell before pwr_good could be synchronized");
@@ -736,6 +826,17 @@ module bte_tb;
     if (pwr_good) good_cycles++;
     else good_cycles = 0;
     // RESTART lasts 18 cycles, after the synchronizers of the reset and of pwr_good.
+    // The cycles count from the first clk_core edge that samples the new level, so inputs that
+    // change at a clk_host phase are counted as the synchronizers see them.
+    if (good_edges == 1 && rst_core_n) begin
+      // pwr_good returns after a rail cycle with power_on 1: two synchronizer edges and one more
+      if (pwr_dn_ready && rail_cycled && up_requested && host_calls == host_served) down_fall_expected_at = core_cycle + 2;
+      // pwr_good rises after rst_core_n has ended and its synchronizer has let go
+      if (!pwr_dn_ready && reset_release_at >= 0 && core_cycle > reset_release_at + 2 && in_flight == 0 && !in_ready && up_requested) begin
+        expect_ready(core_cycle + 20, "20 cycles after the first edge that saw pwr_good high, after rst_core_n");
+        reset_release_at = -1;
+      end
+    end
     if (good_cycles == 1) begin
       restart_cycles = 0;
       if (rst_core_n && !pwr_dn_ready) restart_deadline = 23;
@@ -743,6 +844,8 @@ module bte_tb;
 
     // RESET
     if (!rst_core_n) begin
+      ready_expected_at     = -1;
+      down_fall_expected_at = -1;
       reset_cycles++;
       restart_cycles = 0;
       if (reset_cycles > 1 && (in_ready || est_valid || out_valid || pwr_dn_ready))
@@ -752,6 +855,10 @@ module bte_tb;
       last_down_ready = 1'b0;
       restart_deadline = pwr_good ? 26 : 0;
       return;
+    end
+    if (released_edges == 1) begin
+      reset_release_at = pwr_good ? -1 : core_cycle;
+      if (pwr_good) expect_ready(core_cycle + 22, "22 cycles after the first edge that saw rst_core_n high, with pwr_good high");
     end
     reset_cycles = 0;
     restart_cycles++;
@@ -791,7 +898,17 @@ module bte_tb;
     last_out_taken  = out_taken;
     last_out_fields = {out_data, out_carrier, out_sob, out_eob, out_trunc};
     last_down_ready = pwr_dn_ready;
+    last_in_ready   = in_ready;
   endfunction
+
+  // levels of pwr_good and rst_core_n as the clk_core edges see them
+  int          good_edges;
+  int          released_edges;
+
+  always @(posedge clk_core) begin
+    good_edges     = pwr_good ? good_edges + 1 : 0;
+    released_edges = rst_core_n ? released_edges + 1 : 0;
+  end
 
   always @(negedge clk_core) begin
     core_cycle++;
@@ -1115,6 +1232,8 @@ module bte_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       read_register(ADDR_CARRIER_STATE + c[5:0], value);
       if (value[0] != carrier_open[c]) fail($sformatf("%s: CARRIER_STATE_%0d is %04x, open should be %0d", what, c, value, carrier_open[c]));
+      if (!carrier_open[c] && value != 16'h0000) fail($sformatf("%s: CARRIER_STATE_%0d is %04x with no burst open, expected 0000", what, c, value));
+      if (value[15:14] != 2'b00) fail($sformatf("%s: CARRIER_STATE_%0d is %04x, bits 15:14 set", what, c, value));
       if (carrier_open[c] && value[0]) begin
         if (int'(value[13:4]) != burst_length[carrier_burst[c]])
           fail($sformatf("%s: CARRIER_STATE_%0d counts %0d beats, expected %0d", what, c, value[13:4], burst_length[carrier_burst[c]]));
@@ -1282,8 +1401,14 @@ module bte_tb;
     rail_cycled    = 1'b0;
     good_cycles    = 0;
     reset_cycles   = 0;
+    good_edges     = 0;
+    released_edges = 0;
     restart_cycles = 0;
     restart_deadline = 0;
+    last_in_ready  = 1'b0;
+    reset_release_at = -1;
+    ready_expected_at = -1;
+    down_fall_expected_at = -1;
     stall_cycles   = 0;
     stall_exempt   = 1'b0;
     last_est_valid = 1'b0;
@@ -1295,6 +1420,10 @@ module bte_tb;
     host_ack_seen  = 1'b0;
     host_req_seen  = 1'b0;
     host_rdata_seen = 16'h0000;
+    records_checked = 0;
+    restarts_checked = 0;
+    for (int i = 0; i < MAX_VECTORS; i++) vector_seen[i] = 1'b0;
+    flag_seen = '{1'b0, 1'b0};
     for (int i = 0; i < HISTORY; i++) for (int j = 0; j < COUNTERS; j++) history[i][j] = 0;
     for (int s = 0; s < SOURCES; s++) setup_source(s, 0, 0);
     flush_sources();
@@ -1309,6 +1438,7 @@ module bte_tb;
     cycle_state    = 32'h7F4A_7C15 + seed * 32'h0101_0101;
     cycle_limit    = 200000;
     load_vectors();
+    load_pattern_vectors();
     if (errors != 0) finish_test();
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
 

@@ -43,7 +43,70 @@
       else if (burst_eob_at[b] - burst_sob_at[b] != burst_length[b] - 1)
         fail($sformatf("%s took %0d cycles on out_ with out_ready held high", burst_text(b), burst_eob_at[b] - burst_sob_at[b] + 1));
     end
+    sweep_vectors();
+    threshold_edges();
     final_checks();
+  endtask
+
+  // EVERY VECTOR ONCE
+  // Each vector of the set goes once, on carriers 0 to 5 in turn from six sources, so bursts of
+  // different carriers interleave beat by beat; lengths vary from the UW window to a whole burst.
+  task automatic sweep_vectors();
+    configure(6'h3F, file_threshold);
+    for (int s = 0; s < CARRIERS; s++) setup_source(s, 0, core_cycle + 1);
+    for (int v = 0; v < vector_count; v++) add_vector_burst(v % CARRIERS, v % CARRIERS, WINDOW + (v * 53) % (BURST_WORDS - WINDOW + 1), v);
+    wait_idle(120000);
+    for (int v = 0; v < vector_count; v++) if (!vector_seen[v]) fail($sformatf("no record of vector %0d was checked", v));
+    other_uw_patterns();
+  endtask
+
+  // OTHER UW PATTERNS
+  // The vectors made for other UW patterns go in groups of one pattern, written to UW_0 to UW_3
+  // while BUFFER_STATUS reads 0, so est_phase is taken against each reference state r (specification,
+  // Peak picker). The file's pattern is back in place before the task returns.
+  task automatic write_uw_pattern(input logic [63:0] pattern);
+    read_expect(ADDR_BUFFER_STATUS, 16'h0000, "before UW_0 to UW_3 are written");
+    for (int i = 0; i < 4; i++) write(ADDR_UW_0 + i[5:0], pattern[16 * i +: 16]);
+  endtask
+
+  task automatic other_uw_patterns();
+    logic [63:0] pattern;
+    int          v;
+    v = vector_count;
+    while (v < vector_count + uw_vector_count) begin
+      pattern = vector_patterns[v][63:0];
+      write_uw_pattern(pattern);
+      for (int n = 0; v < vector_count + uw_vector_count && vector_patterns[v][63:0] == pattern; n++, v++)
+        add_vector_burst(n % CARRIERS, n % CARRIERS, WINDOW + (v * 29) % 64, v);
+      wait_idle(30000);
+    end
+    write_uw_pattern(uw_pattern);
+    for (int u = vector_count; u < vector_count + uw_vector_count; u++)
+      if (!vector_seen[u]) fail($sformatf("no record of vector %0d of uw_bursts.hex was checked", u - vector_count));
+  endtask
+
+  // THRESHOLD AT THE METRIC
+  // For the smallest, the median and the largest metric of the set, THRESHOLD is written to the
+  // metric less one, the metric and the metric plus one, with the burst sent after each write:
+  // est_flags[0] is set only for THRESHOLD above the metric (interface specification, Registers).
+  task automatic threshold_edges();
+    int          chosen [3];
+    logic [15:0] target;
+    chosen = '{0, 0, 0};
+    for (int v = 1; v < vector_count; v++) begin
+      if ($signed(record_metric(v)) < $signed(record_metric(chosen[0]))) chosen[0] = v;
+      if ($signed(record_metric(v)) > $signed(record_metric(chosen[2]))) chosen[2] = v;
+      if (record_metric(v) == median_metric()) chosen[1] = v;
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int step = -1; step <= 1; step++) begin
+        target = record_metric(chosen[i]) + step[15:0];
+        write(ADDR_THRESHOLD, target);
+        add_vector_burst(i, (i + step + 1) % CARRIERS, WINDOW + 6, chosen[i]);
+        wait_idle(4000);
+      end
+    end
+    write(ADDR_THRESHOLD, file_threshold);
   endtask
 
   // STAGGERED SLOTS
@@ -226,6 +289,8 @@
     for (int target = 0; target < 8; target++) reuse_buffer(target, target % 2 == 1);
     check_counters("buffer reuse");
     set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    five_bursts_one_carrier();
+    third_record_waits();
 
     // every buffer held, each open burst streamed while it is open, then closed by a new start
     set_readies(READY_NEVER, 0, READY_NEVER, 0);
@@ -239,6 +304,55 @@
     for (int c = 0; c < CARRIERS; c++) wait_catch_up(c, 12000);
     for (int s = 0; s < CARRIERS; s++) add_burst(s, s, BURST_WORDS);
     final_checks();
+  endtask
+
+  // FIVE BURSTS OF ONE CARRIER BEHIND A STALLED EGRESS
+  // An open burst of carrier 0, too short to be estimated, holds buffer 0, and five closed bursts
+  // of carrier 3 fill buffers 1 to 5 while out_ready is low. Only the oldest may send its record,
+  // and the others follow in ingress order once out_ready returns.
+  task automatic five_bursts_one_carrier();
+    wait_idle(20000);
+    set_readies(READY_ALWAYS, 100, READY_NEVER, 0);
+    setup_source(0, 0, core_cycle + 1);
+    void'(add_plan(0, 0, 8, 1'b1, 1'b0));
+    for (int i = 0; i < 5; i++) add_burst(0, 3, WINDOW + 6);
+    wait_cycles_for_source(0, 2000);
+    tick(3500);
+    set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    void'(add_plan(0, 0, 2, 1'b0, 1'b1));
+    wait_idle(20000);
+  endtask
+
+  // THIRD RECORD BEHIND A FULL ESTIMATE PORT
+  // Bursts A, B and C (carriers 0, 1 and 2) are estimated while out_ready is low, and est_ready
+  // falls once the record of the carrier 3 burst ahead of them is taken. A is then written at full rate, so its first beat leaves
+  // its buffer only in a one-cycle gap, and B's first beat follows it directly. Records of A and B
+  // fill both entries of est_, and the record of C must wait for room.
+  task automatic third_record_waits();
+    int records;
+    wait_idle(20000);
+    set_readies(READY_ALWAYS, 100, READY_NEVER, 0);
+    records = record_cycles.size();
+    setup_source(0, 0, core_cycle + 1);
+    add_burst(0, 3, WINDOW + 6);
+    void'(add_plan(0, 0, WINDOW + 2, 1'b1, 1'b0));
+    add_burst(0, 1, WINDOW + 6);
+    add_burst(0, 2, WINDOW + 6);
+    while (record_cycles.size() == records) tick(1);
+    set_readies(READY_NEVER, 0, READY_NEVER, 0);
+    tick(2200);
+
+    // A at full rate, then the gap
+    void'(add_plan(0, 0, 400, 1'b0, 1'b1));
+    tick(30);
+    set_readies(READY_NEVER, 0, READY_ALWAYS, 100);
+    tick(120);
+    source_paused[0] = 1'b1;
+    tick(1);
+    source_paused[0] = 1'b0;
+    tick(60);
+    set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_idle(20000);
   endtask
 
   // MALFORMED BURSTS
@@ -312,7 +426,22 @@
     write(ADDR_CARRIER_EN, 16'h001B);
     write(ADDR_CARRIER_EN, 16'h001F);
     wait_idle(8000);
+    short_closed_by_start();
     final_checks();
+  endtask
+
+  // SHORT BURSTS CLOSED BY A START BEAT
+  // Every carrier, carrier 5 included, gets an open burst of fewer than 34 beats that the next
+  // start beat closes as truncated, so SHORT counts it and no record or beat of it leaves.
+  task automatic short_closed_by_start();
+    write(ADDR_CARRIER_EN, 16'h003F);
+    for (int c = 0; c < CARRIERS; c++) begin
+      setup_source(c, 0, core_cycle + 1);
+      void'(add_plan(c, c, 10 + 4 * c, 1'b1, 1'b0));
+      add_burst(c, c, WINDOW + 2);
+    end
+    wait_idle(8000);
+    check_counters("short bursts closed by a start beat");
   endtask
 
   // CORE RESET
@@ -376,10 +505,96 @@
     model_threshold        = 16'h1234;
     read_expect(ADDR_THRESHOLD, 16'h1234, "first access after rst_core_n");
     read_expect(ADDR_ID, RESET_ID, "after rst_core_n");
+    reset_after_completed_access();
     wait_domain_on(200);
     configure(6'h0F, file_threshold);
     for (int s = 0; s < 4; s++) add_burst(s, s, BURST_WORDS);
     final_checks();
+  endtask
+
+  // RESET AFTER THE CORE COMPLETED AN ACCESS
+  // A write of THRESHOLD is cut by a short rst_core_n at a sweep of times around the clk_host edge
+  // that takes the core's acknowledge. When host_ack returns the value from before the reset, the
+  // write was completed before it and must not be carried out again, so THRESHOLD reads its reset
+  // value. When host_ack returns the reset value, the write was carried out after the reset.
+  task automatic reset_after_completed_access();
+    logic [15:0] original;
+    logic [15:0] written;
+    logic [15:0] returned;
+    logic [15:0] value;
+    int          ack_edges;
+    int          completed;
+    int          waited;
+    bit          ack_at_reset;
+
+    // host cycles from host_req to host_ack
+    wait_domain_on(200);
+    @(negedge clk_host);
+    host_we    = 1'b0;
+    host_addr  = ADDR_ID;
+    host_req   = 1'b1;
+    ack_edges  = 0;
+    do begin
+      @(negedge clk_host);
+      ack_edges++;
+    end while (!host_ack && ack_edges < HOST_TIMEOUT);
+    host_req = 1'b0;
+    while (host_ack) @(negedge clk_host);
+    if (ack_edges < 3 || ack_edges >= HOST_TIMEOUT) fail($sformatf("host_ack came %0d clk_host cycles after host_req", ack_edges));
+
+    completed = 0;
+    for (int offset = -20; offset <= 40; offset += 2) begin
+      original = 16'h0200 + offset[15:0];
+      written  = 16'hA500 + offset[15:0];
+      write(ADDR_THRESHOLD, original);
+      @(negedge clk_host);
+      host_we    = 1'b1;
+      host_addr  = ADDR_THRESHOLD;
+      host_wdata = written;
+      host_req   = 1'b1;
+      repeat (ack_edges - 2) @(negedge clk_host);
+      #(20.0 + offset);
+
+      // The pulse spans a negedge of clk_core and ends a quarter period after a posedge, as every
+      // other reset of the bench does, so the exact restart checks stay valid.
+      ack_at_reset  = host_ack;
+      flush_allowed = 1'b1;
+      rst_core_n    = 1'b0;
+      model_reset();
+      @(negedge clk_core);
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      rst_core_n = 1'b1;
+      shadow_reset();
+
+      waited = 0;
+      while (!host_ack && waited < HOST_TIMEOUT) begin
+        @(negedge clk_host);
+        waited++;
+      end
+      if (!host_ack) fail($sformatf("no host_ack for a write of THRESHOLD cut by rst_core_n at offset %0d ns", offset));
+      returned = host_rdata;
+      host_req = 1'b0;
+      while (host_ack) @(negedge clk_host);
+      flush_allowed = 1'b0;
+      wait_domain_on(200);
+      read_register(ADDR_THRESHOLD, value);
+
+      if (returned === original) begin
+        if (!ack_at_reset) completed++;
+        if (value !== 16'h0000)
+          fail($sformatf("write of THRESHOLD completed before rst_core_n (offset %0d ns) was carried out again: THRESHOLD %04x", offset, value));
+      end else if (returned === 16'h0000) begin
+        if (value !== written)
+          fail($sformatf("write of THRESHOLD carried out after rst_core_n (offset %0d ns): THRESHOLD %04x, expected %04x", offset, value, written));
+      end else begin
+        fail($sformatf("write of THRESHOLD cut by rst_core_n (offset %0d ns) returned %04x, expected %04x or 0000", offset, returned, original));
+      end
+      shadow[ADDR_THRESHOLD] = value;
+      model_threshold        = value;
+    end
+    $display("resets after a completed access, before its host_ack: %0d", completed);
+    if (completed == 0) fail("no rst_core_n fell between the core's acknowledge and host_ack");
   endtask
 
   // HOST RESET
@@ -603,6 +818,7 @@
     power_up_request();
     wait_restart(100, "power-up after a short drain");
     check_counters("short drain limit");
+    drain_limit_expiry(16'h0100);
 
     // loss of pwr_good during a drain
     write(ADDR_DRAIN_LIMIT, 16'h0100);
@@ -666,8 +882,75 @@
       pwr_good = 1'b1;
       wait_restart(100, "power-up after loss of pwr_good");
     end
+    records_waiting_at_loss();
     for (int s = 0; s < 3; s++) add_burst(s, s, BURST_WORDS);
     final_checks();
+  endtask
+
+  // DRAIN LIMIT EXPIRY
+  // An open burst that egress has caught up with must be closed as truncated once the drain has
+  // lasted limit x 16 cycles. A limit of 0x100 lasts 4096 cycles, beyond the 12-bit count of smaller limits.
+  task automatic drain_limit_expiry(input logic [15:0] limit);
+    int open_burst;
+    int request;
+    int acknowledged;
+    write(ADDR_DRAIN_LIMIT, limit);
+    void'(add_plan(1, 2, 45, 1'b1, 1'b0));
+    wait_cycles_for_source(1, 2000);
+    stall_exempt = 1'b1;
+    wait_catch_up(2, 3000);
+    open_burst = carrier_burst[2];
+    mark_pending(2);
+    down_allowed = 1'b1;
+    write(ADDR_CTRL, 16'h0000);
+    request      = access_start;
+    acknowledged = access_end;
+    up_requested = 1'b0;
+    wait_down_ready(16 * int'(limit) + 400, $sformatf("drain limit %04x", limit));
+    stall_exempt = 1'b0;
+    if (!burst_done[open_burst] || burst_eob_at[open_burst] < request + 16 * int'(limit)
+        || burst_eob_at[open_burst] > acknowledged + 16 * int'(limit) + 16)
+      fail($sformatf("a drain limit of %04x closed %s at cycle %0d, the request was at %0d to %0d", limit, burst_text(open_burst),
+                     burst_eob_at[open_burst], request, acknowledged));
+    board_cycle(50);
+    power_up_request();
+    wait_restart(100, $sformatf("power-up after a drain limit of %04x", limit));
+    check_counters($sformatf("drain limit %04x", limit));
+  endtask
+
+  // RECORDS WAITING AT A LOSS OF PWR_GOOD
+  // est_ready stays low until records fill both entries of the estimate port, then pwr_good falls.
+  // The port registers are cleared with the loss, so no record may show on est_ afterwards.
+  task automatic records_waiting_at_loss();
+    int waited;
+    wait_idle(8000);
+    set_readies(READY_NEVER, 0, READY_ALWAYS, 100);
+    for (int s = 0; s < 4; s++) begin
+      setup_source(s, 0, core_cycle + 1);
+      add_burst(s, s, WINDOW + 6);
+    end
+    tick(2500);
+    if (!est_valid) fail("no record waiting on est_ before the loss of pwr_good");
+    flush_allowed = 1'b1;
+    down_allowed  = 1'b1;
+    pwr_good      = 1'b0;
+    waited = 0;
+    while (!pwr_dn_ready && waited < 20) begin
+      tick(1);
+      waited++;
+    end
+    model_lose();
+    flush_sources();
+    tick(10);
+    flush_allowed = 1'b0;
+    set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    tick(200);
+    if (est_valid || out_valid) fail($sformatf("est_valid %0d out_valid %0d after a loss of pwr_good with records waiting", est_valid, out_valid));
+    check_counters("loss with records waiting");
+    pwr_good = 1'b1;
+    wait_restart(100, "power-up after a loss with records waiting");
+    tick(200);
+    if (est_valid || out_valid) fail($sformatf("est_valid %0d out_valid %0d after the restart, with no burst sent", est_valid, out_valid));
   endtask
 
   // REGISTERS AND REQUESTS THAT MEET
@@ -826,7 +1109,32 @@
     void'(add_plan(0, 1, 10, 1'b0, 1'b1));
     void'(add_plan(1, 4, 5, 1'b0, 1'b1));
     stall_exempt = 1'b0;
+    enables_cleared_together();
     final_checks();
+  endtask
+
+  // ENABLES CLEARED TOGETHER
+  // The carriers below one streaming carrier hold open bursts, and one write clears every enable.
+  // The closes go out lowest carrier first, so beats of the streaming carrier are dropped while it
+  // waits for its own close, which must still end its burst in its own buffer.
+  task automatic enables_cleared_together();
+    for (int top = 1; top < CARRIERS; top++) begin
+      wait_idle(8000);
+      write(ADDR_CARRIER_EN, 16'h003F);
+      for (int c = 0; c < top; c++) begin
+        setup_source(c, 0, core_cycle + 1);
+        void'(add_plan(c, c, WINDOW + 4 + c, 1'b1, 1'b0));
+      end
+      for (int c = 0; c < top; c++) wait_cycles_for_source(c, 2000);
+      setup_source(top, 0, core_cycle + 1);
+      void'(add_plan(top, top, 300, 1'b1, 1'b1));
+      tick(120);
+      write(ADDR_CARRIER_EN, 16'h0000);
+      wait_idle(8000);
+      check_counters($sformatf("enables cleared with carrier %0d streaming", top));
+    end
+    check_carrier_states("enables cleared together");
+    write(ADDR_CARRIER_EN, 16'h003F);
   endtask
 
   // RANDOM MIXED TRAFFIC

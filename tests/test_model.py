@@ -274,6 +274,17 @@ def test_committed_vectors():
         assert model.estimate_burst(burst, pattern, threshold).estimate.record_word() == record, b
 
 
+def test_committed_pattern_vectors():
+    _, threshold = model.read_config(CASES / "config.hex")
+    words = model.read_hex(CASES / "uw_bursts.hex")
+    expected = model.read_hex(CASES / "uw_expected.hex")
+    patterns = model.read_hex(CASES / "uw_patterns.hex")
+    assert len(words) == model.BURST_WORDS * len(expected) and len(patterns) == len(expected) >= 8
+    for b, (record, pattern) in enumerate(zip(expected, patterns)):
+        burst = words[b * model.BURST_WORDS:(b + 1) * model.BURST_WORDS]
+        assert model.estimate_burst(burst, pattern, threshold).estimate.record_word() == record, b
+
+
 def main():
     tests = [(name, fn) for name, fn in globals().items() if name.startswith("test_") and callable(fn)]
     failed = 0
