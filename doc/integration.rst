@@ -36,6 +36,10 @@ Releases
      - r26
      - the ``WEAK`` counter at 0x16 (interface specification, Registers), by
        an ECO on release 1.0.1's layout
+   * - 1.1.1
+     - r27
+     - release 1.1 with a stronger testbench; the same layouts and views
+       (every stage digest as r26), power on the workload 70.37 mW
 
 For the chip, release 1.1 changes only what follows; ports, pins, pin order,
 outline, grid and taps are release 1.0's, and sign-off's frozen check found

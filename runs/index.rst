@@ -340,6 +340,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 897,879
      - 52.2%
      - release 1.1 in one run (figures of release 1.1; every stage as r25)
+   * - r27
+     - ``5cca975``
+     - one ``make signoff`` with the stronger testbench: release 1.0.1 and release 1.1 ``SIGNOFF PASS``, then both ``--release`` passes
+     - +0.040
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 55,726
+     - 897,879
+     - 52.2%
+     - release 1.1.1, the testbench (figures of release 1.1; every stage as r26)
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude

@@ -8,7 +8,7 @@ bte,exceptions,17
 bte,hold_slack_ns,0.069499
 bte,max_delays_ns,8.695
 bte,period_ns,8.695
-bte,power_mw,70.3411
+bte,power_mw,70.3168
 bte,setup_slack_ns,0.116808
 bte,synth_cells,41782
 bte,timed_endpoints,40326
@@ -22,7 +22,7 @@ bte_weak,exceptions,17
 bte_weak,hold_slack_ns,0.069499
 bte_weak,max_delays_ns,8.695
 bte_weak,period_ns,8.695
-bte_weak,power_mw,70.3904
+bte_weak,power_mw,70.3661
 bte_weak,setup_slack_ns,0.039907
 bte_weak,synth_cells,41911
 bte_weak,timed_endpoints,40488

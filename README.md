@@ -18,27 +18,37 @@ pin groups on the south and west edges (`make floorplan-picture
 FLOW_BUILD=build/weak/flow -o build/weak/flow/route.odb`). The routed layout
 is in `doc/layout.png` (`make picture` with the same arguments).
 
-**Status: release 1.1 signed off at commit `2df9ac4` in run r26, one `make
-signoff`.** Release 1.1 adds the `WEAK` counter at 0x16 as an ECO on
-release 1.0's layout (below). Run r26, `make signoff SIGNOFF_FLAGS=--record
-FLOW_THREADS=8 RUN=r26` from a fresh clone of `2df9ac4` beside the project
-checkout (lock compared) with an empty `build/`, rebuilt release 1.0's layout
-exactly as runs r24 and r25 had (every stage's database digest), signed it off
-as release 1.0.1, applied the ECO and signed the result off: `SIGNOFF PASS
-bte: 29 passed` and `SIGNOFF PASS bte_weak: 30 passed` in all three modes,
-with the frozen check and the ECO's size goals, and the own checks and
-hand-off views of both releases passed in the same target, which ended with
-exit 0 after 2 h 31 min. `signoff run --release` on that build then passed for
-both (`bte`: 30 checks, `bte_weak`: 31, goals and record among them). The
-record is `runs/r26_release_1.1_one_make_signoff.rst`; `runs/signoff.csv` is
-r26's `--record` of both releases. `signoff/pending` is empty.
+**Status: release 1.1.1 signed off at commit `5cca975` in run r27, one `make
+signoff`.** Release 1.1.1 changes only the testbench and its vectors: every
+estimate record is compared with the reference model's over 105 vectors (every
+`est_timing` and `est_phase`, both flags, the threshold and one step either
+side, smallest useful and full-scale amplitudes, four UW patterns), restart
+cycles are checked exactly, and new reset, drain, egress-order and loss tests
+answer 22 of the 44 mutant survivors that draws 1 to 8 left (one more was
+proved equivalent in the draws after; the rest are
+listed with their reasons in `runs/r27_release_1.1.1_testbench.rst`). The
+testbench's runs are listed in the specification's Testbench section. Run r27,
+`make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8 RUN=r27` from a fresh
+clone of `5cca975` with an empty `build/` (lock compared), rebuilt both
+layouts with every stage's database digest equal to run r26's and signed them
+off with the stronger testbench on the RTL and both final netlists:
+`SIGNOFF PASS bte: 29 passed` and `SIGNOFF PASS bte_weak: 30 passed` in all
+three modes, with the own checks and hand-off views of both releases, exit 0
+after 2 h 43 min. `signoff run --release` then passed for both (`bte`: 30
+checks, `bte_weak`: 31). `runs/signoff.csv` is r27's `--record`;
+only the power figures moved, since the workload's last four bursts now carry
+new vectors. `signoff/pending` is empty, and no test failed on the released RTL,
+so there is no `tb/pending`.
 
 | Release | Commit | Run | Verdict | Setup (slow) | Hold (fast) | Cells | Hand-off manifest |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `d471b0e` | r21 | `SIGNOFF PASS`, one `make signoff` | +0.118 ns | +0.072 ns | 55,599 | `runs/release_1.0_r21_manifest.txt` |
 | 1.0.1 | `2df9ac4` | r26 | `SIGNOFF PASS`, one `make signoff` | +0.117 ns | +0.069 ns | 55,593 | `runs/release_1.0.1_r26_manifest.txt` |
 | 1.1 | `2df9ac4` | r26 | `SIGNOFF PASS`, in the same `make signoff` | +0.040 ns | +0.069 ns | 55,726 | `runs/release_1.1_r26_manifest.txt` |
+| 1.1.1 | `5cca975` | r27 | `SIGNOFF PASS` for both layouts, one `make signoff` | +0.040 ns | +0.069 ns | 55,726 | `runs/release_1.1.1_r27_manifest.txt` |
 
+Release 1.1.1 is release 1.1 with the stronger testbench; its layouts and
+views are release 1.0.1's and 1.1's, rebuilt in run r27 to the same digests.
 Release 1.0 is the first release, at commit `d471b0e` (tagged `v1.0` in
 the project's own repository; the tag does not travel with the main branch).
 Release 1.0.1 is release 1.0's RTL and constraints with one fix of the
@@ -55,7 +65,7 @@ in the integration notes (What is not signed off). The RTL is frozen (below).
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst` and the commits given
-there, with details in each run's record. Routed figures are release 1.1's sign-off (run r26),
+there, with details in each run's record. Routed figures are release 1.1's sign-off (run r26; run r27 rebuilt the same layout and repeated them, power aside),
 with the kit's extraction rules at the slow (1.08 V, 125 C, 1.12 times the
 capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 
@@ -72,7 +82,7 @@ capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 | DRC, LVS | clean | 0 markers; LVS matches (SRAMs as black boxes) | run r26, sign-off |
 | Port budgets | ingress 3.1 ns, egress and estimate 3.9 ns, host 18 ns | constrained in every mode | run r26, sign-off `constrained` |
 | Throughput | one burst per 560 cycles | 530 cycles (`FIGURE burst_cycles`) | bench run `test=workload` |
-| Power | | 70.39 mW on the workload, typical corner (VDD 7.36, VDD_SW 63.0, the IR step's totals) | run r26, sign-off |
+| Power | | 70.37 mW on the workload, typical corner (VDD 7.36, VDD_SW 63.0, the IR step's totals) | run r27, sign-off |
 | Static IR drop | 2% at 1.25 times full load, held as 1.6% at the workload's power | VDD 0.52%, VDD_SW 0.86%, VSS 1.12% at the workload's power; not run at 1.25 times, where linear scaling gives 0.65%, 1.08%, 1.40% | run r26, sign-off |
 | Nets leaving the switched domain without a clamp | 0 | 0 unclamped nets, and 0 VDD_SW outputs into cells on another supply other than clamps | `tests/check_isolation.py` with `final.supplies`, run r26 |
 | Four-state power cycle, final netlist | no unknown on outputs or always-on flops, first burst after power-up correct | passes, with power-down and loss of `pwr_good` | `tests/xsim_power`, run r26 |
@@ -80,8 +90,8 @@ capacitance), typical and fast (1.32 V, -40 C, 0.88 times) corners.
 | Utilization | 53% | 52.2% (placed scan netlist) | run r12, floorplan check |
 | Cells | ceiling 62,000 | 55,726 after routing (897,879 um2), fill aside | run r26 |
 | Scan | full scan, ten chains, each in one domain | ten chains of 45 to 796 flops; 896 bits shift through the final netlist | `tests/scan_shift`, run r26 |
-| Coverage | 90% lines and branches | 99.63% lines, 98.84% branches (patched design) | sign-off `coverage`, run r26 and CI |
-| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (default draw) | sign-off `mutants`, run r26 and CI |
+| Coverage | 90% lines and branches | 99.63% lines, 98.84% branches (patched design) | sign-off `coverage`, run r27 and CI |
+| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (default draw); draws 1 to 8 leave 21 survivors, and draw 8 misses 26 of 30 | sign-off `mutants`, run r27 and CI; other draws in the r27 record |
 
 The surviving mutant holds a branch-word bit of slot 1 in a collector at 1: the
 trellis reads only slots 0 and 2, since the arithmetic makes slots 1 and 3
