@@ -178,73 +178,23 @@ ci: model-test
 	python3 tests/check_isolation.py $(FLOW_BUILD)/place.v $(FLOW_BUILD)/place.supplies
 	tests/xsim_reset/run.sh $(FLOW_BUILD)/synth.v
 	$(MAKE) own-selftests
-	$(MAKE) weak-tests
+	$(MAKE) saturation
 
-# RELEASE 1.1: WEAK RECORD COUNTER
-# Release 1.0's RTL and scripts stay as they are and rebuild its layout in build/flow. The change is a patch of a
-# copy of the sources (RTL, testbench and design description), synthesized in full for equivalence, and an ECO on
-# release 1.0's finished database. The ECO's routed result then takes the flow's own ECO, finishing and reports.
-WEAK := build/weak
-WEAK_SOURCES := $(WEAK)/src
-WEAK_FLOW := $(WEAK)/flow
-WEAK_RTL = $(addprefix $(WEAK_SOURCES)/,$(RTL_FILES))
-WEAK_READ_NETS := u_aon\.read_data\[\d+\]
-SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-WEAK_STAGES = $(MAKE) FLOW_BUILD=$(WEAK_FLOW) -o $(WEAK_FLOW)/route.odb
-.PHONY: weak-sources weak-synth weak weak-tests weak-saturation signoff-1.0 signoff-1.1 stage-digests
-
-$(WEAK_SOURCES)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) eco/weak_rtl.patch eco/weak_tb.patch
-	rm -rf $(WEAK_SOURCES) && mkdir -p $(WEAK_SOURCES)
-	cp -r rtl tb design.json $(WEAK_SOURCES)/
-	patch -d $(WEAK_SOURCES) -p1 -s < eco/weak_rtl.patch
-	patch -d $(WEAK_SOURCES) -p1 -s < eco/weak_tb.patch
-	python3 eco/design_copy.py $(WEAK_SOURCES)/design.json $(WEAK_SOURCES)
-weak-sources: $(WEAK_SOURCES)/design.json
-
-# Yosys runs here directly: a sub-make with FLOW_BUILD=$(WEAK)/synth would find this rule for its own synth.v.
-$(WEAK)/synth/synth.v: $(WEAK_SOURCES)/design.json flow/synth.tcl flow/settings.tcl
-	mkdir -p $(WEAK)/synth
-	env FLOW_BUILD=$(WEAK)/synth RTL_FILES="$(WEAK_RTL)" yosys -q -l $(WEAK)/synth/synth.log -c flow/synth.tcl > /dev/null \
-	  || { tail -20 $(WEAK)/synth/synth.log; exit 1; }
-weak-synth: $(WEAK)/synth/synth.v
-
-$(WEAK_FLOW)/patch.tcl: $(WEAK)/synth/synth.v build/flow/final.v flow/weak_patch.py
-	mkdir -p $(WEAK_FLOW)
-	python3 flow/weak_patch.py $< build/flow/final.v $(SLOW_LIB) $@ '$(WEAK_READ_NETS)' > $(WEAK_FLOW)/patch.log || { cat $(WEAK_FLOW)/patch.log; exit 1; }
-	@cat $(WEAK_FLOW)/patch.log
-
-# The grid is release 1.0's, so its taps come along for the hand-off's abstract.
-$(WEAK_FLOW)/weak_routed.odb: build/flow/final.odb $(WEAK_FLOW)/patch.tcl flow/weak.tcl $(FLOW_COMMON)
-	cp build/flow/power_sources.toml $(WEAK_FLOW)/
-	/usr/bin/time -f 'weak %e s %M kB' -a -o $(WEAK_FLOW)/stage_times.txt env FLOW_BUILD=$(WEAK_FLOW) WEAK_START=build/flow/final.odb \
-	  $(OPENROAD) flow/weak.tcl > $(WEAK_FLOW)/weak.log 2>&1 || { tail -30 $(WEAK_FLOW)/weak.log; exit 1; }
-	@tail -1 $(WEAK_FLOW)/stage_times.txt
-
-$(WEAK_FLOW)/route.odb: $(WEAK_FLOW)/weak_routed.odb flow/weak_repair.tcl $(FLOW_COMMON)
-	/usr/bin/time -f 'weak_repair %e s %M kB' -a -o $(WEAK_FLOW)/stage_times.txt env FLOW_BUILD=$(WEAK_FLOW) \
-	  $(OPENROAD) flow/weak_repair.tcl > $(WEAK_FLOW)/weak_repair.log 2>&1 || { tail -30 $(WEAK_FLOW)/weak_repair.log; exit 1; }
-	@tail -1 $(WEAK_FLOW)/stage_times.txt
-
-# The flow's ECO, finishing, GDS and clock report run on the patched layout as they do on release 1.0's.
-weak: $(WEAK_FLOW)/route.odb
-	$(WEAK_STAGES) gds clock-report
-
-# CI runs the patched design's testbench, coverage and mutants, and the saturation run of WEAK on the RTL alone: the
-# bench presets the counter through a wrapper that writes its register, since 65,535 records take millions of cycles.
+# COUNTER SATURATION
+# The saturation run of WEAK and BURSTS presets a counter through a wrapper of the testbench that writes its
+# register, since 65,535 records take millions of cycles. It reaches inside the design, so it runs on the RTL alone.
 KIT_MODELS := $(addprefix -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-weak-saturation: weak-sources
+SATURATION := build/saturation
+.PHONY: saturation signoff-design stage-digests
+saturation:
+	mkdir -p $(SATURATION)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module bte_weak_saturation_tb --timescale 1ns/1ps \
-	  -DFUNCTIONAL -I$(WEAK_SOURCES)/tb --Mdir $(WEAK)/saturation -o bench $(WEAK_SOURCES)/tb/bte_tb_pkg.sv \
-	  $(WEAK_SOURCES)/tb/bte_tb.sv $(WEAK_SOURCES)/tb/unit/bte_weak_saturation_tb.sv $(WEAK_RTL) $(KIT_MODELS) \
-	  > $(WEAK)/saturation.log 2>&1 || { tail -20 $(WEAK)/saturation.log; exit 1; }
-	$(WEAK)/saturation/bench +test=weak_saturation +period_ns=8.695 > $(WEAK)/saturation_run.log 2>&1; \
-	  grep -E 'WEAK|BENCH' $(WEAK)/saturation_run.log | tail -8; grep -q '^BENCH PASS' $(WEAK)/saturation_run.log
-
-weak-tests: weak-sources
-	signoff run signoff/bte_weak.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-weak-function
-	$(MAKE) weak-saturation
+	  -DFUNCTIONAL -Itb --Mdir $(SATURATION)/obj -o bench tb/bte_tb_pkg.sv tb/bte_tb.sv tb/unit/bte_weak_saturation_tb.sv \
+	  $(RTL_FILES) $(KIT_MODELS) > $(SATURATION)/build.log 2>&1 || { tail -20 $(SATURATION)/build.log; exit 1; }
+	$(SATURATION)/obj/bench +test=weak_saturation +period_ns=8.695 > $(SATURATION)/run.log 2>&1; \
+	  grep -E 'WEAK|BENCH' $(SATURATION)/run.log | tail -8; grep -q '^BENCH PASS' $(SATURATION)/run.log
 
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later runs are held to, and RUN names the run in
@@ -252,36 +202,22 @@ weak-tests: weak-sources
 # when the sign-off command fails, and any of the three failures fails the target.
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
-signoff-1.0:
+RELEASE ?= 1.2
+signoff-design:
 	$(MAKE) FLOW_BUILD=build/flow check-power-sources
 	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
-	  $(MAKE) FLOW_BUILD=build/flow HANDOFF_DIR=build/handoff/1.0.1 HANDOFF_RELEASE="1.0.1, run $(RUN)" handoff; views=$$?; \
-	  echo "release 1.0.1: sign-off $$verdict, own checks $$own, views $$views"; \
+	  $(MAKE) FLOW_BUILD=build/flow HANDOFF_DIR=build/handoff HANDOFF_RELEASE="$(RELEASE), run $(RUN)" handoff; views=$$?; \
+	  echo "release $(RELEASE): sign-off $$verdict, own checks $$own, views $$views"; \
 	  test $$verdict -eq 0 -a $$own -eq 0 -a $$views -eq 0
 
-signoff-1.1:
-	signoff run signoff/bte_weak.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte_weak; verdict=$$?; \
-	  $(WEAK_STAGES) own-checks NETLIST=$(WEAK_FLOW)/final.v; own=$$?; \
-	  $(WEAK_STAGES) HANDOFF_DIR=build/handoff/1.1 HANDOFF_RELEASE="1.1, run $(RUN)" handoff; views=$$?; \
-	  echo "release 1.1: sign-off $$verdict, own checks $$own, views $$views"; \
-	  test $$verdict -eq 0 -a $$own -eq 0 -a $$views -eq 0
-
-# Every stage is rebuilt from an empty build folder. Release 1.0's rebuilt layout is signed off as it stands while
-# the ECO works on a copy of it in build/weak; the ECO's sign-off starts when both are done, since each renews its
-# own rows of runs/signoff.csv. A failure of either release does not stop the other.
+# Every stage is rebuilt from an empty build folder, then signed off.
 signoff:
-	rm -rf build/flow $(WEAK) build/handoff
+	rm -rf build/flow build/handoff
 	$(MAKE) FLOW_BUILD=build/flow gds clock-report
 	$(MAKE) FLOW_BUILD=build/flow stage-digests
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) signoff-1.0 > $(SIGNOFF_OUT)/release-1.0.1.log 2>&1 & job=$$!; \
-	  $(MAKE) weak && $(MAKE) FLOW_BUILD=$(WEAK_FLOW) DIGEST_STAGES="route eco final" stage-digests; patched=$$?; \
-	  wait $$job; base=$$?; \
-	  grep -E '^(SIGNOFF|release|PASS|FAIL|OPEN)' $(SIGNOFF_OUT)/release-1.0.1.log; \
-	  if [ $$patched -eq 0 ]; then $(MAKE) signoff-1.1; patched=$$?; fi; \
-	  echo "make signoff: release 1.0.1 exit $$base, release 1.1 exit $$patched"; \
-	  test $$base -eq 0 -a $$patched -eq 0
+	$(MAKE) signoff-design
 
 # Digests of every stage's database and of a DEF written from it, so that a rebuild can be compared with a run.
 DIGEST_STAGES ?= floorplan scan pdn place detail cts route eco final

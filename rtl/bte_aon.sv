@@ -128,6 +128,7 @@ module bte_aon
   logic                   event_truncated;
   logic [4:0]             event_lost;
   logic                   record_event;
+  logic                   weak_event;
   logic                   end_event;
 
   // CLAMPED NETS
@@ -214,7 +215,8 @@ module bte_aon
     .event_short      (event_short),
     .event_truncated  (event_truncated),
     .event_refused    (event_refused),
-    .event_lost       (event_lost)
+    .event_lost       (event_lost),
+    .event_weak       (weak_event)
   );
 
   // POWER SEQUENCER
@@ -382,6 +384,7 @@ module bte_aon
     .est_metric    (est_metric),
     .est_flags     (est_flags),
     .record_event  (record_event),
+    .weak_event    (weak_event),
     .end_event     (end_event)
   );
 

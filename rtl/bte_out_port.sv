@@ -42,6 +42,7 @@ module bte_out_port (
 
   // EVENTS, REGISTERED
   output logic        record_event,
+  output logic        weak_event,
   output logic        end_event
 );
 
@@ -164,10 +165,12 @@ module bte_out_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_event   <= 1'b0;
+      weak_event     <= 1'b0;
       record_counted <= 1'b0;
       end_event      <= 1'b0;
     end else begin
       record_event   <= record_taken;
+      weak_event     <= record_taken && est_flags[0];
       record_counted <= record_taken && !power_lost;
       end_event      <= out_eob_taken;
     end

@@ -35,7 +35,8 @@ module bte_regs
   input  logic [1:0]           event_short,
   input  logic                 event_truncated,
   input  logic                 event_refused,
-  input  logic [4:0]           event_lost
+  input  logic [4:0]           event_lost,
+  input  logic                 event_weak
 );
 
   localparam int COUNTERS = 6;
@@ -49,6 +50,7 @@ module bte_regs
   localparam logic [5:0] ADDR_BUFFER_STATUS = 6'h06;
   localparam logic [5:0] ADDR_UW            = 6'h08;
   localparam logic [5:0] ADDR_COUNTER       = 6'h10;
+  localparam logic [5:0] ADDR_WEAK          = 6'h16;
   localparam logic [5:0] ADDR_CARRIER_STATE = 6'h20;
 
   localparam logic [15:0] BLOCK_ID = 16'hB7E1;
@@ -59,6 +61,9 @@ module bte_regs
   logic [15:0]         counter_next [COUNTERS];
   logic [4:0]          increment [COUNTERS];
   logic [COUNTERS-1:0] counter_clear;
+  logic [15:0]         weak_count;
+  logic [15:0]         weak_count_next;
+  logic                weak_clear;
 
   assign write = access_valid && access_we;
 
@@ -138,6 +143,28 @@ module bte_regs
     end
   end
 
+  // WEAK RECORD COUNTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weak_clear <= 1'b0;
+    end else begin
+      weak_clear <= write && access_addr == ADDR_WEAK;
+    end
+  end
+
+  logic [16:0] weak_sum;
+
+  assign weak_sum        = (weak_clear ? 17'd0 : {1'b0, weak_count}) + {16'd0, event_weak};
+  assign weak_count_next = weak_sum[16] ? 16'hFFFF : weak_sum[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weak_count <= 16'd0;
+    end else begin
+      weak_count <= weak_count_next;
+    end
+  end
+
   // READ BACK
   assign status = {3'd0, bursts_in_flight, 1'b0, low_seen, isolate, pwr_dn_ready, pwr_good_sync, power_state};
 
@@ -182,6 +209,9 @@ module bte_regs
           if (access_addr == ADDR_COUNTER + 6'(index)) begin
             read_data = counter_next[index];
           end
+        end
+        if (access_addr == ADDR_WEAK) begin
+          read_data = weak_count_next;
         end
         for (int carrier = 0; carrier < CARRIERS; carrier++) begin
           if (access_addr == ADDR_CARRIER_STATE + 6'(carrier)) begin

@@ -493,6 +493,7 @@ module bte_tb;
     record_cycles.push_back(core_cycle);
     if (record_queue.size() == 1) watch_first_beat(burst);
     count[COUNT_BURSTS]++;
+    if (flags[0]) count[COUNT_WEAK]++;
   endfunction
 
   function automatic void model_out_beat(input logic [31:0] data, input logic [2:0] carrier, input bit sob, input bit eob, input bit trunc);
@@ -682,6 +683,7 @@ module bte_tb;
   int          out_mode;
   int          est_percent;
   int          out_percent;
+  int          est_take_cycle;
   bit          flush_allowed;
   bit          down_allowed;
   bit          up_requested;
@@ -870,7 +872,7 @@ module bte_tb;
                core_cycle, in_valid, in_ready, est_valid, out_valid, pwr_dn_ready, in_flight);
 
     // INPUTS FOR THE NEXT EDGE
-    est_ready = ready_choice(est_mode, est_percent);
+    est_ready = ready_choice(est_mode, est_percent) || core_cycle == est_take_cycle;
     out_ready = ready_choice(out_mode, out_percent);
     if (!holding) pick_beat();
     in_valid = holding;
@@ -1364,6 +1366,14 @@ module bte_tb;
     pwr_good = 1'b1;
   endtask
 
+  // COUNTER PRESET
+  // A bench that wraps this one on the RTL answers these calls by writing the counter's register,
+  // so that saturation is reached without 65,535 events. Nothing answers them on a netlist.
+  int          preset_counter;
+  logic [15:0] preset_value;
+  int          preset_calls;
+  int          preset_served;
+
   // TESTS
   `include "bte_tb_tests.svh"
 
@@ -1411,6 +1421,9 @@ module bte_tb;
     down_fall_expected_at = -1;
     stall_cycles   = 0;
     stall_exempt   = 1'b0;
+    est_take_cycle = -1;
+    preset_calls   = 0;
+    preset_served  = 0;
     last_est_valid = 1'b0;
     last_out_valid = 1'b0;
     last_down_ready = 1'b0;
@@ -1452,7 +1465,13 @@ module bte_tb;
       "core_reset": test_core_reset();
       "host_reset": test_host_reset();
       "power":      test_power();
-      "registers":  test_registers();
+      // The sign-off command takes twelve runs at most, so the WEAK test also runs in the registers run.
+      "registers": begin
+        test_registers();
+        test_weak();
+      end
+      "weak":       test_weak();
+      "weak_saturation": test_weak_saturation();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

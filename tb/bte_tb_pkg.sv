@@ -15,16 +15,18 @@ package bte_tb_pkg;
   localparam logic [5:0] ADDR_TRUNCATED     = 6'h13;
   localparam logic [5:0] ADDR_REFUSED       = 6'h14;
   localparam logic [5:0] ADDR_LOST          = 6'h15;
+  localparam logic [5:0] ADDR_WEAK          = 6'h16;
   localparam logic [5:0] ADDR_CARRIER_STATE = 6'h20;
 
   // COUNTERS, IN ADDRESS ORDER
-  localparam int COUNTERS          = 6;
+  localparam int COUNTERS          = 7;
   localparam int COUNT_BURSTS      = 0;
   localparam int COUNT_DROPPED     = 1;
   localparam int COUNT_SHORT       = 2;
   localparam int COUNT_TRUNCATED   = 3;
   localparam int COUNT_REFUSED     = 4;
   localparam int COUNT_LOST        = 5;
+  localparam int COUNT_WEAK        = 6;
 
   // RESET VALUES
   localparam logic [15:0] RESET_ID          = 16'hB7E1;
@@ -60,12 +62,12 @@ package bte_tb_pkg;
   function automatic bit is_mapped(input logic [5:0] address);
     return address <= ADDR_BUFFER_STATUS
         || (address >= ADDR_UW_0 && address <= ADDR_UW_0 + 6'd3)
-        || (address >= ADDR_BURSTS && address <= ADDR_LOST)
+        || (address >= ADDR_BURSTS && address <= ADDR_WEAK)
         || (address >= ADDR_CARRIER_STATE && address <= ADDR_CARRIER_STATE + 6'd5);
   endfunction
 
   function automatic bit is_counter(input logic [5:0] address);
-    return address >= ADDR_BURSTS && address <= ADDR_LOST;
+    return address >= ADDR_BURSTS && address <= ADDR_WEAK;
   endfunction
 
   function automatic bit is_read_write(input logic [5:0] address);
