@@ -332,6 +332,7 @@ module bte_aon
     .end_event         (end_event),
     .buf_free          (buffer_free),
     .buf_write_ok      (buffer_write_ok),
+    .buf_busy          (buffer_busy),
     .wr_valid          (wr_valid),
     .wr_buffer         (wr_buffer),
     .wr_first          (wr_first),

@@ -24,6 +24,7 @@ module bte_ingress
   // BUFFER STATUS, REGISTERED BEHIND THE CLAMPS
   input  logic [BUFFERS-1:0]     buf_free,
   input  logic [BUFFERS-1:0]     buf_write_ok,
+  input  logic [BUFFERS-1:0]     buf_busy,
 
   // BURST COMMANDS
   output logic                   wr_valid,
@@ -91,6 +92,8 @@ module bte_ingress
   logic [BUFFERS-1:0]              open_mask;
   logic [RECENT-1:0][BUFFERS-1:0]  recent;
   logic [BUFFERS-1:0]              recent_mask;
+  logic [BUFFERS-1:0]              shared_mask;
+  logic [BUFFERS-1:0]              empty_mask;
   logic [BUFFERS-1:0]              free_mask;
   logic [BUFFERS-1:0]              alloc_select;
   logic                            alloc_valid;
@@ -273,7 +276,11 @@ module bte_ingress
     end
   end
 
-  assign free_mask    = buf_free & ~open_mask & ~recent_mask;
+  // A buffer whose older burst is still leaving is taken only when no buffer is empty, because its writes
+  // wait on that burst's reads and so on the detector.
+  assign shared_mask  = buf_free & ~open_mask & ~recent_mask;
+  assign empty_mask   = shared_mask & ~buf_busy;
+  assign free_mask    = (empty_mask != '0) ? empty_mask : shared_mask;
   assign alloc_select = free_mask & (~free_mask + BUFFERS'(1));
   assign alloc_valid  = free_mask != '0;
 
