@@ -33,8 +33,8 @@ write_abstract_lef -bloat_occupied_layers $out/handoff_abstract.lef
 
 # SUPPLY TAPS
 # The abstract writer gives each supply pin every TopMetal1 strap of its net. The chip feeds each rail at the five
-# taps that the power-grid stage chose and the IR-drop sign-off used, so each supply pin keeps one port per tap: a
-# square of the strap's width, centred on the tap. The rest of each strap stays under the TopMetal1 obstruction.
+# taps that the power-grid stage chose and the IR-drop sign-off used, so each supply pin keeps one port per tap: the
+# tap's pad. The rest of each strap stays under the TopMetal1 obstruction.
 set block [ord::get_db_block]
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set file [open $out/power_sources.toml]
@@ -51,19 +51,19 @@ foreach name {VDD VDD_SW VSS} {
   foreach {match x y} [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $taps] {
     set tap_x [ord::microns_to_dbu $x]
     set tap_y [ord::microns_to_dbu $y]
-    set strap ""
+    set pad ""
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $top_metal} { continue }
-        if {$tap_x >= [$box xMin] && $tap_x <= [$box xMax] && $tap_y >= [$box yMin] && $tap_y <= [$box yMax]} { set strap $box }
+        if {[$box xMin] + [$box xMax] == 2 * $tap_x && [$box yMin] + [$box yMax] == 2 * $tap_y
+            && [$box getDX] == [ord::microns_to_dbu $tap_pad] && [$box getDY] == [ord::microns_to_dbu $tap_pad]} { set pad $box }
       }
     }
-    if {$strap eq ""} { error "$name tap at $x $y um lies on no TopMetal1 strap of $name" }
-    set half [expr {min([$strap getDX], [$strap getDY]) / 2}]
-    set x0 [expr {max([$strap xMin], $tap_x - $half)}]
-    set x1 [expr {min([$strap xMax], $tap_x + $half)}]
-    set y0 [expr {max([$strap yMin], $tap_y - $half)}]
-    set y1 [expr {min([$strap yMax], $tap_y + $half)}]
+    if {$pad eq ""} { error "$name tap at $x $y um has no TopMetal1 pad of $tap_pad um" }
+    set x0 [$pad xMin]
+    set x1 [$pad xMax]
+    set y0 [$pad yMin]
+    set y1 [$pad yMax]
     append ports [format "    PORT\n      LAYER TopMetal1 ;\n        RECT %s %s %s %s ;\n    END\n" \
       [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
     incr count

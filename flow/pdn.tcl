@@ -138,7 +138,9 @@ foreach name {VDD VDD_SW VSS} {
 # Each rail takes five taps from the chip's TopMetal2 straps, at the middle of the longest segment of five of its
 # TopMetal1 straps. The straps are taken from west to east so that each tap feeds about a fifth of the rail's strap
 # length: VDD's L then gets taps in the west block as well as on the south strip (with five taps on the strip
-# alone, the west block's top dropped 2.9% in run r13).
+# alone, the west block's top dropped 2.9% in run r13). A strap's width admits one TopVia2, which carries less
+# than a tap's current, so each tap gets a square pad that admits nine.
+set pad_half [expr {[dbu $tap_pad] / 2}]
 set sources [open $out/power_sources.toml w]
 puts $sources "\[power\]"
 foreach name {VDD VDD_SW VSS} {
@@ -150,7 +152,7 @@ foreach name {VDD VDD_SW VSS} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       dict incr lengths $x [$box getDY]
       if {![dict exists $longest $x] || [$box getDY] > [lindex [dict get $longest $x] 0]} {
-        dict set longest $x [list [$box getDY] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict set longest $x [list [$box getDY] [expr {([$box yMin] + [$box yMax]) / 2}] $swire]
       }
     }
   }
@@ -167,7 +169,9 @@ foreach name {VDD VDD_SW VSS} {
     while {$tap < 5 && $sum >= ($tap + 0.5) * $total / 5.0} {
       if {$x in $tapped} { error "$name: two taps on the strap at [ord::dbu_to_microns $x] um" }
       lappend tapped $x
-      lappend taps [format {["TopMetal1", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns [lindex [dict get $longest $x] 1]]]
+      lassign [dict get $longest $x] length y swire
+      lappend taps [format {["TopMetal1", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      odb::dbSBox_create $swire $tm1 [expr {$x - $pad_half}] [expr {$y - $pad_half}] [expr {$x + $pad_half}] [expr {$y + $pad_half}] STRIPE
       incr tap
     }
   }

@@ -48,6 +48,7 @@ set pin_pitch_west 5.04
 
 # POWER GRID
 set strap_pitch 75.6
+set tap_pad 5.9                 ;# TopMetal1 square at each tap, room for 3 x 3 TopVia2 at 1.96 um pitch, 0.5 um enclosure
 set sram_strap_width 2.0
 set sram_strap_pitch 16.0
 
