@@ -50,7 +50,9 @@ run (``+test=...``), own script or flow run that covers the finding.
        falling rail.
      - serious
      - ``pwr_dn_ready`` stays high until the restart, which needs
-       ``pwr_good`` seen low and then high.
+       ``pwr_good`` seen low and then high. After ``rst_core_n`` it needs
+       ``pwr_good`` high only, and a drop that the reset meets ends as a loss of
+       ``pwr_good``.
      - ``power``
    * - R6
      - After power-up the picker and SRAM read registers hold unknowns that

@@ -355,11 +355,16 @@ Power-up:
   cycles after the synchronized ``pwr_good`` is high.
 
 Once ``pwr_dn_ready`` has risen, the domain restarts only after ``pwr_good``
-has been seen low and then high again. The board must therefore complete the
-drop and the return of the rail even when the power request comes back
-meanwhile. After ``rst_core_n`` the
+has been seen low and then high again, unless ``rst_core_n`` comes first. The
+board must therefore complete the drop and the return of the rail even when the
+power request comes back meanwhile. After ``rst_core_n`` the
 block starts the domain as soon as it sees ``pwr_good`` high, so at chip
 power-up the board raises ``pwr_good`` when ``VDD_SW`` is in range.
+
+An ``rst_core_n`` in the middle of a drop, while ``pwr_good`` is still high,
+therefore restarts the domain on the rail that the board is dropping, and
+``pwr_dn_ready`` is low from the reset on. The board still finishes the drop,
+and the block handles the fall of ``pwr_good`` as a loss of the rail (below).
 
 Loss of the rail
 ~~~~~~~~~~~~~~~~

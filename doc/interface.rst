@@ -172,8 +172,9 @@ registers of the map below.
    * - ``in_eob`` on a written beat
      - the burst closes normally after this beat
 
-A start beat that finds no free buffer holds ``in_ready`` low until a buffer is
-freed, so no burst is ever dropped for want of a buffer. A beat of a burst
+A start beat that finds no free buffer waits until a buffer is freed, and
+``in_ready`` falls once the two skid entries behind it are full, so no burst is
+ever dropped for want of a buffer. A beat of a burst
 that is being written into a buffer whose previous burst is still leaving can
 also hold ``in_ready`` low for a few cycles.
 
@@ -187,11 +188,15 @@ Besides a new start beat and the 513th beat, a burst is closed as truncated
 when the host clears its carrier's enable, and when the drain limit expires
 during a power-down. One close is carried out per cycle. Closes for a cleared
 enable or the drain limit go first, lowest carrier first, and a beat that needs
-a close waits for it. A start beat takes the lowest-numbered free buffer.
+a close waits until they are done. A beat that needs no close can be handled
+between them. This includes a beat of a burst whose close is still waiting,
+which is written to that burst. A start beat takes the lowest-numbered free
+buffer.
 
 Beats still in the skid buffer when the state leaves ``ON`` or ``DRAIN`` are
 handled in the new state: a start beat counts in ``REFUSED`` and any other beat
-in ``DROPPED_BEATS``.
+in ``DROPPED_BEATS``. At a loss of ``pwr_good`` they are discarded and not
+counted.
 
 Estimate and egress
 -------------------
@@ -206,7 +211,9 @@ its beats on ``out_``:
 * The record's fields are those of the specification's Peak picker for the
   burst's UW window (words 0 to 33) and the UW pattern in ``UW_0`` to ``UW_3``.
 * Each record leaves on ``est_`` before the ``out_sob`` beat of its burst, and
-  the records leave in the order of the ``out_sob`` beats.
+  the records leave in the order of the ``out_sob`` beats. At most three
+  records are taken on ``est_`` ahead of ``out_sob`` beats that the detector
+  has not yet taken.
 * Bursts of one carrier never interleave on ``out_``. A burst's first beat
   follows the last beat of the carrier's previous burst, in ingress order.
 * Bursts of different carriers interleave beat by beat on ``out_``. Their
@@ -231,8 +238,9 @@ An access is a 4-phase handshake on ``clk_host``:
 1. The host sets ``host_we``, ``host_addr`` and ``host_wdata`` and raises
    ``host_req``. They must stay stable while ``host_req`` is high.
 2. The block carries out the access on ``clk_core`` and raises ``host_ack``
-   with ``host_rdata`` valid, four ``clk_host`` cycles after it registered
-   ``host_req``.
+   with ``host_rdata`` valid. ``host_ack`` is set by the third ``clk_host``
+   edge after the edge that registers ``host_req``, so the host first sees it
+   at the fourth.
 3. The host lowers ``host_req``.
 4. The block lowers ``host_ack``. The host may start the next access in the
    cycle after it sees ``host_ack`` low.
@@ -337,9 +345,12 @@ Registers
      - 0x0000
      - bit 0 a burst is open, bits 3:1 its buffer, bits 13:4 its beats written
 
+Bits that the table does not name read as 0, and writes to them are ignored.
+
 The power states are 0 ``OFF``, 1 ``RESTART``, 2 ``ON``, 3 ``DRAIN`` and
-4 ``ISOLATE``. A burst is in flight from its accepted start beat until its
-last beat leaves on ``out_`` or it is dropped as short.
+4 ``ISOLATE``. A burst is in flight from when its start beat opens it at the
+head of the skid buffer until its last beat leaves on ``out_`` or it is dropped
+as short.
 
 Counters are 16 bits and stop at 0xFFFF. A write of any value clears a counter.
 A counter changes one cycle after its event, and ``SHORT`` can rise by two in
@@ -376,8 +387,10 @@ Requests that meet
      head of the skid buffer
      - the beat is handled under the old enable and dropped
    * - ``UW_i`` or ``THRESHOLD`` written while a burst is in estimation
-     - that burst's record is not specified. Write them while ``BUFFER_STATUS``
-       is 0.
+     - that burst's record is not specified. A burst is in estimation from its
+       34th beat until its record is offered on ``est_``, and values written
+       before its 34th beat apply to its record. Write them while
+       ``BUFFER_STATUS`` is 0.
    * - several bursts of different carriers become ready together
      - their order on ``est_`` and ``out_`` is free
    * - a start beat and a close by ``CARRIER_EN`` for another carrier
@@ -411,7 +424,10 @@ Power-down (``power_on`` written 0 while ``ON``):
 Power-up: the sequencer records that synchronized ``pwr_good`` has been seen
 low since the domain went off (``STATUS`` bit 6). It starts the domain when
 ``power_on`` is 1, that record is set and synchronized ``pwr_good`` is high,
-in whichever order these came. A restart therefore never meets a falling rail.
+in whichever order these came. A restart therefore never meets a falling rail,
+except after ``rst_core_n`` in the middle of a drop while ``pwr_good`` is still
+high. The domain then restarts at once, and the fall of ``pwr_good`` that ends
+the drop is handled as a loss of ``pwr_good``.
 
 1. ``RESTART``, 18 cycles. ``pwr_dn_ready`` falls and the record clears. The
    switched clock runs and exactly 16 of its edges see the switched reset, then

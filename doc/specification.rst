@@ -363,10 +363,13 @@ Egress and estimate order
 A burst becomes eligible for egress when its estimate is ready and every
 earlier burst of its carrier has sent its last beat. Eligible bursts are
 announced one at a time on the estimate channel, and the pool offers the next
-record only after the previous announced burst's first beat has been taken.
-The always-on port registers hold a first beat (``out_sob``) until its record
-has left on ``est_``. Records therefore leave in ``out_sob`` order and ahead of
-their first beats.
+record only after the previous announced burst's first beat has been taken by
+the always-on port registers. These hold a first beat (``out_sob``) until its
+record has left on ``est_``. Records therefore leave in ``out_sob`` order and
+ahead of their first beats. The port registers hold two first beats at most,
+and one more announced burst can have its first beat still in the pool. This
+gives the bound on records taken ahead of ``out_sob`` beats in the interface
+specification (Estimate and egress).
 
 Among eligible bursts the lowest buffer is announced first. Announced bursts
 stream beat by beat in round-robin order, with up to four reads in flight so
@@ -755,9 +758,10 @@ specification and checks every output against a model of it. Each run is one
 * ``in_ready`` rises exactly 22 cycles after the first ``clk_core`` edge that
   samples ``rst_core_n`` high with ``pwr_good`` high, exactly 20 cycles after
   the first edge that samples ``pwr_good`` high after a reset with the rail
-  low, and exactly 18 cycles after ``pwr_dn_ready`` falls. ``pwr_dn_ready``
-  falls exactly 2 cycles after the first edge that samples ``pwr_good`` high
-  after a rail cycle with ``power_on`` at 1. These follow from the two-flop
+  low, and exactly 18 cycles after ``pwr_dn_ready`` falls. When the 22-cycle
+  and the 20-cycle rule both apply, ``in_ready`` rises at the later of the two.
+  ``pwr_dn_ready`` falls exactly 2 cycles after the first edge that samples
+  ``pwr_good`` high after a rail cycle with ``power_on`` at 1. These follow from the two-flop
   synchronizers, one edge into ``RESTART`` and its 18 cycles.
 * The host monitor checks the four-phase handshake and that ``host_rdata``
   changes only with a new ``host_ack``.
