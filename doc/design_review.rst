@@ -122,8 +122,9 @@ run (``+test=...``), own script or flow run that covers the finding.
        the sixth start beat blocks ingress, and the rate settles near 600
        cycles a burst.
      - serious
-     - A buffer whose burst is closed and streaming takes the next burst, with
-       the new writes held behind the old burst's read pointer.
+     - When no buffer is empty, a buffer whose burst is closed and streaming
+       takes the next burst, with the new writes held behind the old burst's
+       read pointer.
      - ``workload`` (``burst_cycles``)
    * - S3
      - Egress catches up with an open burst, then the burst is closed as

@@ -172,11 +172,16 @@ registers of the map below.
    * - ``in_eob`` on a written beat
      - the burst closes normally after this beat
 
-A start beat that finds no free buffer waits until a buffer is freed, and
-``in_ready`` falls once the two skid entries behind it are full, so no burst is
-ever dropped for want of a buffer. A beat of a burst
-that is being written into a buffer whose previous burst is still leaving can
-also hold ``in_ready`` low for a few cycles.
+A start beat takes the lowest-numbered empty buffer, one that holds no burst.
+Only when no buffer is empty does it take the lowest-numbered buffer whose
+burst is closed, announced and read past word 2, and the new burst's writes
+then follow that burst's reads.
+
+A start beat that finds no buffer it can take waits until a buffer is freed,
+and ``in_ready`` falls once the two skid entries behind it are full, so no burst
+is ever dropped for want of a buffer. A beat of a burst that is being written
+into a buffer whose previous burst is still leaving can also hold ``in_ready``
+low until the detector takes that burst's beats.
 
 A burst that closes, normally or truncated, with fewer than 34 beats has no
 complete UW window. It is dropped, nothing of it appears on ``est_`` or
@@ -190,8 +195,7 @@ during a power-down. One close is carried out per cycle. Closes for a cleared
 enable or the drain limit go first, lowest carrier first, and a beat that needs
 a close waits until they are done. A beat that needs no close can be handled
 between them. This includes a beat of a burst whose close is still waiting,
-which is written to that burst. A start beat takes the lowest-numbered free
-buffer.
+which is written to that burst.
 
 Beats still in the skid buffer when the state leaves ``ON`` or ``DRAIN`` are
 handled in the new state: a start beat counts in ``REFUSED`` and any other beat

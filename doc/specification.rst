@@ -339,11 +339,13 @@ Burst buffers
 Each of the eight buffers (``u_buf[0..7]``, 512 words of 32 bits) holds one
 burst from its start beat until its last beat has left on egress. A buffer
 whose burst is closed and streaming may take a new burst before the old one has
-left. The new burst's writes then follow the old burst's reads: a write to
-word a is allowed only while the old burst's read pointer is past a + 2, and
-ingress stalls otherwise. This keeps ingress moving while the detector drains
-bursts, so the estimator and not the buffer pool sets the rate in the
-six-carrier case (see the review table).
+left, but only when no buffer is empty. The new burst's writes then follow the
+old burst's reads: a write to word a is allowed only while the old burst's read
+pointer is past a + 2, and ingress stalls otherwise. Sharing keeps ingress
+moving while the detector drains bursts, so the estimator and not the buffer
+pool sets the rate in the six-carrier case (see the review table). A shared
+buffer is taken last because the new burst's writes, and with them
+``in_ready``, then wait on the detector.
 
 A buffer is single-port. Per cycle it takes one ingress write, one UW window
 read for the feed, or one egress read. Ingress writes win, then feed reads. A
@@ -450,9 +452,10 @@ Rules of the command interface:
   behind the older burst's reads.
   ``buf_free[b]`` is 1 when b has no newest burst and either no older burst or
   one whose read pointer is past word 2.
-* A burst may take a buffer whose older burst is closed and has been
-  announced. The newer burst is announced only after the older one has been
-  read out completely.
+* A burst takes a buffer whose older burst is closed and has been announced
+  only when no buffer is empty. An empty buffer has ``buf_free`` set and
+  ``buf_busy`` clear and is not masked as above. The newer burst is announced
+  only after the older one has been read out completely.
 * ``buf_busy[b]`` falls when the last beat is read from the SRAM. Up to four
   beats may then still sit in the egress pipeline, so the sequencer counts
   bursts in flight at the ports instead.
