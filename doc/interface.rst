@@ -384,11 +384,11 @@ Requests that meet
        events
      - the read returns the value before the event
    * - ``CARRIER_EN`` clears a carrier's bit in the cycle a beat of that
-     carrier reaches the head of the skid buffer
+       carrier reaches the head of the skid buffer
      - the beat is handled under the old enable, then the open burst is closed
        as truncated
    * - ``CARRIER_EN`` sets a bit in the cycle a beat of that carrier reaches the
-     head of the skid buffer
+       head of the skid buffer
      - the beat is handled under the old enable and dropped
    * - ``UW_i`` or ``THRESHOLD`` written while a burst is in estimation
      - that burst's record is not specified. A burst is in estimation from its
