@@ -63,8 +63,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, for each corner the interface constraints and a timing model (each in a session of that corner
-# alone), parasitics, the netlists with and without supplies, the mode SDC, UPF and the pin order, all from the
-# finished run in FLOW_BUILD, and a manifest. The parasitics are the clock report's extraction of the same layout.
+# alone), parasitics, the netlists with and without supplies, the mode SDC, the UPF of the flat netlist (read back
+# against it) and the pin order, all from the finished run in FLOW_BUILD, and a manifest. The parasitics are the clock report's extraction of the same layout.
 HANDOFF_DIR ?= build/handoff
 handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_sram_skew.txt flow/handoff.tcl flow/handoff_constraints.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -81,7 +81,9 @@ handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_sram_skew.txt flow/handoff.
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/bte.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/bte.v
 	cp $(FLOW_BUILD)/final_pg.v $(HANDOFF_DIR)/bte_pg.v
-	cp flow/bte_func.sdc flow/bte_sleep.sdc flow/bte_shift.sdc flow/bte.upf flow/pin_order.csv $(HANDOFF_DIR)/
+	cp flow/bte_func.sdc flow/bte_sleep.sdc flow/bte_shift.sdc flow/pin_order.csv $(HANDOFF_DIR)/
+	python3 flow/handoff_upf.py flow/bte.upf $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.supplies $(HANDOFF_DIR)/bte.upf
+	python3 tests/check_upf.py $(HANDOFF_DIR)/bte.upf $(HANDOFF_DIR)/bte.v $(FLOW_BUILD)/final.supplies
 	python3 tests/check_abstract.py $(HANDOFF_DIR)/bte.lef $(HANDOFF_DIR)/bte.v flow/pin_order.csv signoff/bte.common.toml
 	$(MAKE) handoff-selftest HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_RELEASE="$(HANDOFF_RELEASE)" python3 flow/handoff_manifest.py $(HANDOFF_DIR) $(FLOW_BUILD)

@@ -505,7 +505,9 @@ checks, so that every view comes from the run that was judged.
      - the flow's own, unchanged
    * - power intent
      - ``bte.upf``
-     - the flow's own, unchanged
+     - the flow's own, with ``PD_SW``'s instances of the flat netlist and the
+       100 clamp instances of the isolation strategy added, then read back
+       against ``bte.v`` by ``tests/check_upf.py``
    * - pin order
      - ``pin_order.csv``
      - the flow's own, unchanged

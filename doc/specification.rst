@@ -587,12 +587,19 @@ Power domains
 The switched domain (``VDD_SW``) holds ``u_sw``: the buffer pool, the estimator
 and all twelve SRAMs. The always-on domain (``VDD``) holds ``u_aon``. The
 configuration lives in ``u_aon``, so nothing needs rewriting after power-up.
-``flow/bte.upf`` states both domains, their supplies and the isolation
-strategy mapped to the clamp instances.
+``flow/bte.upf`` states both domains, their supplies, their power states and
+the isolation strategy, whose signal is the clamp enable ``u_aon.clamp_enable``
+(below). The netlist is flat, so the hand-off's UPF adds to ``PD_SW`` every
+instance that the layout powers from ``VDD_SW``, by name, and maps the strategy
+to the 100 clamp instances with the net that each isolates, so that no tool
+inserts isolation cells of its own (``flow/handoff_upf.py``).
+``tests/check_upf.py`` reads it back against the delivered netlist and fails
+on an element, signal or instance that matches nothing, on a switched instance
+left out of ``PD_SW`` and on a net that leaves ``PD_SW`` without a listed clamp.
 
 Every net that leaves ``u_sw`` passes a clamp cell in ``u_aon``. The clamp
-enable is the sequencer's ``isolate`` register, gated off by ``test_mode`` so
-that scan can observe the switched chains. Every always-on register behind a
+enable (``clamp_enable``) is the sequencer's ``isolate`` register, gated off by
+``test_mode`` so that scan can observe the switched chains. Every always-on register behind a
 clamp takes the core reset and loads only when its channel's valid is set, so
 an unknown value in ``u_sw`` never reaches an always-on flop or an output.
 

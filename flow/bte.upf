@@ -16,9 +16,10 @@ create_supply_set SS_AON -function {power VDD} -function {ground VSS}
 create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # POWER DOMAINS
-# The top and u_aon stay on; u_sw, its SRAMs included, is switched by the board.
+# The netlist is flat, so the hand-off adds the switched domain's instances to PD_SW by name, as the layout
+# powers them from VDD_SW (flow/handoff_upf.py). Everything else stays in PD_AON.
 create_power_domain PD_AON -include_scope -supply {primary SS_AON}
-create_power_domain PD_SW -elements {u_sw} -supply {primary SS_SW}
+create_power_domain PD_SW -supply {primary SS_SW}
 
 # POWER STATES
 add_power_state SS_AON -state ON {-supply_expr {power == `{FULL_ON, 1.2} && ground == `{FULL_ON, 0.0}}}
@@ -27,8 +28,8 @@ add_power_state SS_SW -state ON {-supply_expr {power == `{FULL_ON, 1.2} && groun
 add_power_state PD_SW -state RUN {-logic_expr {SS_SW == ON}} -state SLEEP {-logic_expr {SS_SW == OFF}}
 
 # ISOLATION
-# Every output of u_sw is clamped low in u_aon by the AND cells of the bte_clamp instances already in the RTL.
-# The clamps close while the sequencer's isolate register is high.
+# Every net that leaves the switched domain passes an AND clamp that the RTL instantiates in u_aon, enabled by
+# u_aon.clamp_enable (the sequencer's isolate register, opened by test_mode). The hand-off maps the strategy to
+# those clamp instances, so no tool adds cells of its own.
 set_isolation iso_sw_outputs -domain PD_SW -applies_to outputs -clamp_value 0 \
-  -isolation_supply SS_AON -isolation_signal u_aon/u_seq/isolate -isolation_sense high -location parent
-use_interface_cell clamp_and -strategy iso_sw_outputs -domain PD_SW -lib_cells {sg13g2_and2_1}
+  -isolation_supply SS_AON -isolation_signal u_aon.clamp_enable -isolation_sense high -location parent

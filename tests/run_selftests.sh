@@ -65,6 +65,32 @@ expect fail isolation_supply_moved 'FAIL isolation: 0 unclamped nets .*, [1-9][0
 expect fail isolation_supply_missing 'could not run' \
   python3 tests/check_isolation.py "$scan" "$build/missing.supplies"
 
+# UPF
+# The hand-off's UPF, written for the placed netlist, must fit it. The bad copies name a hierarchy, the sequencer's
+# register as the clamp enable and new AND cells as the flat netlist lacks them, drop one clamp, or hold a
+# command that the reader does not know.
+upf=$build/bte.upf
+python3 flow/handoff_upf.py flow/bte.upf "$scan" "$supplies" "$upf" > "$build/upf_written.log" 2>&1 || { cat "$build/upf_written.log"; broken=$((broken + 1)); }
+sed -e 's#-isolation_signal u_aon.clamp_enable#-isolation_signal u_aon/u_seq/isolate#' "$upf" > "$build/upf_signal.upf"
+{ sed -e 's#^create_power_domain PD_SW -supply {primary SS_SW}$#create_power_domain PD_SW -elements {u_sw} -supply {primary SS_SW}#' \
+    -e '/^# FLAT NETLIST$/,$d' "$upf"
+  echo 'use_interface_cell clamp_and -strategy iso_sw_outputs -domain PD_SW -lib_cells {sg13g2_and2_1}'; } > "$build/upf_hierarchy.upf"
+grep -v 'u_clamp_egress.g_bit\[3\]\.' "$upf" > "$build/upf_clamp_dropped.upf"
+{ cat "$upf"; echo 'set_retention ret_sw -domain PD_SW'; } > "$build/upf_unknown.upf"
+expect pass upf_placed 'PD_SW [0-9]+ elements, 100 inputs reached from PD_SW outside it, 100 isolation instances' \
+  python3 tests/check_upf.py "$upf" "$scan" "$supplies"
+expect fail upf_signal '^FAIL .*isolation signal u_aon/u_seq/isolate matches no net' \
+  python3 tests/check_upf.py "$build/upf_signal.upf" "$scan" "$supplies"
+expect fail upf_hierarchy '^FAIL PD_SW: element u_sw matches no instance' \
+  python3 tests/check_upf.py "$build/upf_hierarchy.upf" "$scan" "$supplies"
+expect fail upf_new_cells '^FAIL line [0-9]+: use_interface_cell clamp_and asks for new isolation cells' \
+  python3 tests/check_upf.py "$build/upf_hierarchy.upf" "$scan" "$supplies"
+expect fail upf_clamp_dropped '^FAIL net .* to u_aon.u_clamp_egress.g_bit.3..g_and.u_clamp/A leaves PD_SW without' \
+  python3 tests/check_upf.py "$build/upf_clamp_dropped.upf" "$scan" "$supplies"
+expect fail upf_unknown '^FAIL .*command set_retention is not read' \
+  python3 tests/check_upf.py "$build/upf_unknown.upf" "$scan" "$supplies"
+expect fail upf_missing '^FAIL .*No such file' python3 tests/check_upf.py "$build/missing.upf" "$scan" "$supplies"
+
 # POWER CYCLE
 expect pass xsim_power_good '' env XSIM_BUILD="$build/xsim_power_good" tests/xsim_power/run.sh "$synth" power_down
 expect fail xsim_power_bypassed '^ERROR .*X on always-on' \
