@@ -808,7 +808,13 @@ came from.
        buffers held so that a ninth start waits, every buffer reused behind a
        slow detector, five bursts of one carrier behind a stalled egress, a
        third record behind a full estimate port, and open bursts streamed
-       while they are open.
+       while they are open. After a reset for each case, a 200-beat burst of
+       carrier 1 that starts while a burst leaves buffer 0 slowly, with
+       ``out_ready`` high one cycle in ten or with its record held on
+       ``est_``, must open in buffer 1 (``CARRIER_STATE_1`` 0x0013,
+       ``BUFFER_STATUS`` 0x0003) and go in within 260 cycles. With every
+       buffer held, two start beats must take buffers 1 and 2, the lowest
+       buffers whose bursts are leaving.
    * - ``malformed``
      - Short and long bursts, unknown and disabled carriers, beats with no
        open burst, start beats on open bursts (short bursts of every carrier

@@ -1460,7 +1460,11 @@ module bte_tb;
       "single":     test_single();
       "staggered":  test_staggered();
       "slow_fast":  test_slow_fast();
-      "stalls":     test_stalls();
+      // The sign-off command takes twelve runs at most, so the allocation tests also run in the stalls run.
+      "stalls": begin
+        test_stalls();
+        test_allocation();
+      end
       "malformed":  test_malformed();
       "core_reset": test_core_reset();
       "host_reset": test_host_reset();
@@ -1471,6 +1475,7 @@ module bte_tb;
         test_weak();
       end
       "weak":       test_weak();
+      "allocation": test_allocation();
       "weak_saturation": test_weak_saturation();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));

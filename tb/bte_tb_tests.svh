@@ -355,6 +355,160 @@
     wait_idle(20000);
   endtask
 
+  // BUFFER ALLOCATION
+  // A start beat takes the lowest-numbered empty buffer, and a buffer whose closed, announced burst
+  // is read past word 2 only when no buffer is empty, since writes behind that burst wait for its
+  // reads. Each case starts from a reset, so that the buffers in use are known.
+  task automatic allocation_start();
+    model_reset();
+    shadow_reset();
+    flush_sources();
+    start_up(1'b1);
+    wait_domain_on(200);
+    configure(6'h3F, file_threshold);
+  endtask
+
+  // The source is paused once its first beat is taken, so that CARRIER_STATE is read with exactly
+  // one beat written.
+  task automatic first_beat_alone(input int source, input string what);
+    int waited;
+    waited = 0;
+    while (source_beat[source] == 0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    source_paused[source] = 1'b1;
+    if (source_beat[source] != 1) fail($sformatf("%s: the first beat of source %0d did not go in alone", what, source));
+    tick(4);
+  endtask
+
+  // EMPTY BUFFER BEFORE A SHARED ONE
+  // A burst of carrier 0 leaves buffer 0 slowly, either with est_ready high and out_ready high about
+  // one cycle in ten, or with est_ready low so that its record waits on est_. A 200-beat burst of
+  // carrier 1 must then open in buffer 1 and go in at one beat a cycle. No ingress rule holds
+  // in_ready low for a burst in an empty buffer, so the beats take 200 cycles, and the bound of 260
+  // leaves 60 cycles of slack. Behind carrier 0's reads, which free a word about every ten cycles,
+  // the same beats need about 1,800 cycles, and with est_ready low they do not go in at all.
+  task automatic empty_before_shared(input bit record_waits);
+    string what;
+    int    older;
+    int    started;
+    int    cycles;
+    int    waited;
+    if (record_waits) what = "allocation with a record waiting on est_";
+    else what = "allocation behind a slow detector";
+    allocation_start();
+    if (record_waits) set_readies(READY_NEVER, 0, READY_RANDOM, 10);
+    else set_readies(READY_ALWAYS, 100, READY_RANDOM, 10);
+
+    // carrier 0 announced in buffer 0
+    older = burst_count;
+    setup_source(0, 0, core_cycle + 1);
+    add_burst(0, 0, record_waits ? 100 : BURST_WORDS);
+    waited = 0;
+    while ((record_waits ? !est_valid : (burst_count <= older || burst_sob_at[older] < 0)) && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("%s: the burst of carrier 0 was not announced", what));
+    tick(20);
+    read_expect(ADDR_BUFFER_STATUS, 16'h0001, $sformatf("%s, carrier 0 leaving", what));
+
+    // carrier 1 opens in buffer 1
+    setup_source(1, 0, core_cycle + 1);
+    add_burst(1, 1, 200);
+    first_beat_alone(1, what);
+    read_expect(ADDR_CARRIER_STATE + 6'd1, 16'h0013, $sformatf("%s, first beat of carrier 1", what));
+    read_expect(ADDR_BUFFER_STATUS, 16'h0003, $sformatf("%s, first beat of carrier 1", what));
+
+    // the other 199 beats
+    source_paused[1] = 1'b0;
+    started = core_cycle;
+    while (source_count[1] > 0 && core_cycle - started < 3000) tick(1);
+    cycles = core_cycle - started + 1;
+    if (source_count[1] > 0) begin
+      fail($sformatf("%s: %0d of 200 beats of carrier 1 went in within 3000 cycles", what, 200 - source_left(1)));
+    end else begin
+      $display("%s: the 200 beats of carrier 1 took %0d cycles to go in", what, cycles);
+      if (cycles > 260) fail($sformatf("%s: the 200 beats of carrier 1 took %0d cycles, over 260", what, cycles));
+    end
+    if (burst_eob_at[older] >= 0) fail($sformatf("%s: %s had left before carrier 1's beats went in", what, burst_text(older)));
+
+    // est_ready rises 3000 cycles after carrier 1 resumed
+    if (record_waits) while (core_cycle - started < 3000) tick(1);
+    set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_idle(20000);
+    check_counters(what);
+  endtask
+
+  // SHARED BUFFER WHEN NONE IS EMPTY
+  // Buffer 0 holds an open burst of carrier 5 and bursts of carriers 0 and 1 leave buffers 1 and 2
+  // slowly. Three open bursts, and a closed burst of each of carriers 0 and 1 that waits behind the
+  // carrier's older one, fill buffers 3 to 7. A start beat must then take buffer 1, the lowest buffer
+  // whose burst is read past word 2, rather than wait for a buffer to empty, and the next start
+  // buffer 2.
+  task automatic shared_when_none_empty();
+    string what;
+    int    base;
+    int    waited;
+    what = "start with no buffer empty";
+    allocation_start();
+    set_readies(READY_ALWAYS, 100, READY_RANDOM, 10);
+
+    // buffer 0 open, buffers 1 and 2 leaving
+    base = burst_count;
+    setup_source(0, 0, core_cycle + 1);
+    void'(add_plan(0, 5, 10, 1'b1, 1'b0));
+    add_burst(0, 0, 160);
+    add_burst(0, 1, 160);
+    waited = 0;
+    while ((burst_count <= base + 2 || burst_sob_at[base + 1] < 0 || burst_sob_at[base + 2] < 0) && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("%s: the bursts of carriers 0 and 1 were not announced", what));
+    tick(20);
+    read_expect(ADDR_BUFFER_STATUS, 16'h0007, $sformatf("%s, buffers 1 and 2 leaving", what));
+
+    // buffers 3 to 7
+    for (int c = 2; c < 5; c++) void'(add_plan(0, c, 10, 1'b1, 1'b0));
+    add_burst(0, 0, WINDOW + 6);
+    add_burst(0, 1, WINDOW + 6);
+    wait_cycles_for_source(0, 1000);
+    tick(20);
+    read_expect(ADDR_BUFFER_STATUS, 16'h00FF, $sformatf("%s, every buffer held", what));
+
+    // a start beat of carrier 0 shares buffer 1
+    setup_source(1, 0, core_cycle + 1);
+    add_burst(1, 0, 60);
+    first_beat_alone(1, what);
+    read_expect(ADDR_CARRIER_STATE, 16'h0013, $sformatf("%s, first beat of carrier 0", what));
+
+    // the next start beat, of carrier 1, shares buffer 2
+    setup_source(2, 0, core_cycle + 1);
+    add_burst(2, 1, 60);
+    first_beat_alone(2, what);
+    read_expect(ADDR_CARRIER_STATE + 6'd1, 16'h0015, $sformatf("%s, first beat of carrier 1", what));
+    read_expect(ADDR_BUFFER_STATUS, 16'h00FF, $sformatf("%s, two buffers shared", what));
+    if (burst_eob_at[base + 1] >= 0 || burst_eob_at[base + 2] >= 0)
+      fail($sformatf("%s: %s or %s had left before the start beats", what, burst_text(base + 1), burst_text(base + 2)));
+
+    // every burst out, the open ones closed short
+    source_paused[1] = 1'b0;
+    source_paused[2] = 1'b0;
+    set_readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    for (int c = 2; c < CARRIERS; c++) void'(add_plan(0, c, 2, 1'b0, 1'b1));
+    wait_idle(20000);
+    check_counters(what);
+  endtask
+
+  task automatic test_allocation();
+    empty_before_shared(1'b0);
+    empty_before_shared(1'b1);
+    shared_when_none_empty();
+    final_checks();
+  endtask
+
   // MALFORMED BURSTS
   task automatic test_malformed();
     start_up(1'b1);
