@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/rc.tcl flow/extract.tcl flow
 
 PICTURE_STAGE ?= final
 
-.PHONY: handoff handoff-selftest picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff handoff-selftest check-taps picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -140,6 +140,24 @@ check-power-sources-selftest: $(FLOW_BUILD)/pdn.odb
 	grep -q '^FAIL VDD:' $(FLOW_BUILD)/selftest/power_sources.log
 	@echo "check-power-sources-selftest: a moved tap failed as it must"
 
+# SUPPLY TAPS
+# Each tap's current from sign-off's IR-drop report against the TopVia2 cuts that its port in the abstract admits.
+# The self-test gives the taps ports of the strap's width, which admit one cut each, and must fail.
+TAP_REPORT ?= $(SIGNOFF_OUT)/bte
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+check-taps: $(FLOW_BUILD)/final.odb
+	mkdir -p $(FLOW_BUILD)/selftest
+	HANDOFF_DIR=$(FLOW_BUILD)/selftest $(OPENROAD) flow/handoff.tcl > $(FLOW_BUILD)/check_taps_abstract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/check_taps_abstract.log; exit 1; }
+	python3 tests/check_taps.py $(FLOW_BUILD)/selftest/bte.lef $(TECH_LEF) signoff/bte.common.toml signoff/bte.limits.toml \
+	  $(TAP_REPORT) | tee $(FLOW_BUILD)/check_taps.log; test $${PIPESTATUS[0]} -eq 0
+	awk '/^  PIN (VDD|VDD_SW|VSS)$$/ { supply = 1 } supply && /RECT/ { $$2 += 1.85; $$3 += 1.85; $$4 -= 1.85; $$5 -= 1.85 } /^  END (VDD|VDD_SW|VSS)$$/ { supply = 0 } { print }' \
+	  $(FLOW_BUILD)/selftest/bte.lef > $(FLOW_BUILD)/selftest/abstract_strap_taps.lef
+	! python3 tests/check_taps.py $(FLOW_BUILD)/selftest/abstract_strap_taps.lef $(TECH_LEF) signoff/bte.common.toml \
+	  signoff/bte.limits.toml $(TAP_REPORT) > $(FLOW_BUILD)/selftest/taps_one_cut.log
+	grep -q '^FAIL VSS tap at .* 1 TopVia2 on 2.20 x 2.20 um' $(FLOW_BUILD)/selftest/taps_one_cut.log
+	@echo "check-taps: taps with the strap's width failed as they must"
+
 # LAYOUT PICTURE
 # The README's picture comes from this target, on the database that PICTURE_STAGE names.
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
@@ -208,10 +226,11 @@ RELEASE ?= 1.2
 signoff-design:
 	$(MAKE) FLOW_BUILD=build/flow check-power-sources
 	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
+	  $(MAKE) FLOW_BUILD=build/flow check-taps; taps=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow HANDOFF_DIR=build/handoff HANDOFF_RELEASE="$(RELEASE), run $(RUN)" handoff; views=$$?; \
-	  echo "release $(RELEASE): sign-off $$verdict, own checks $$own, views $$views"; \
-	  test $$verdict -eq 0 -a $$own -eq 0 -a $$views -eq 0
+	  echo "release $(RELEASE): sign-off $$verdict, taps $$taps, own checks $$own, views $$views"; \
+	  test $$verdict -eq 0 -a $$taps -eq 0 -a $$own -eq 0 -a $$views -eq 0
 
 # Every stage is rebuilt from an empty build folder, then signed off.
 signoff:
