@@ -20,6 +20,7 @@ CUT = "TopVia2"
 LANDING = "TopMetal1"
 FULL_LOAD = 1.25             # the specification's margin over full-load power
 NEAR_UM = 3.0                # from a tap to the node that sign-off feeds
+EDGE_UM = 0.01
 
 
 class TapError(Exception):
@@ -95,9 +96,10 @@ def limit(path):
     return float(value)
 
 
-def tap_currents(folder, name, taps):
-    # Sign-off feeds each source into one node of the landing layer, the node nearest the tap. No cell draws current
-    # on that layer, so the tap's current is the sum over the segments that meet that node.
+def tap_currents(folder, name, taps, ports):
+    # Sign-off feeds each source into the nodes of the landing layer within the tap's port, or where the port holds
+    # none, into the node nearest the tap. No cell draws current on that layer, so the tap's current is the sum over
+    # the segments that leave those nodes.
     path = Path(folder) / "ir" / f"{name}.current.csv"
     header = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
               "Node1 Y location", "Current"]
@@ -113,11 +115,15 @@ def tap_currents(folder, name, taps):
                              abs(float(row[6])) * 1000.0))
     nodes = {node for segment in segments for node in segment[:2] if node[0] == LANDING}
     currents = []
-    for x, y in taps:
-        near = min(nodes, key=lambda node: math.hypot(node[1] - x, node[2] - y), default=None)
-        if near is None or math.hypot(near[1] - x, near[2] - y) > NEAR_UM:
-            raise TapError(f"{path}: no {LANDING} node within {NEAR_UM} um of the tap at {x:.3f} {y:.3f}")
-        currents.append(sum(current for first, second, current in segments if near in (first, second)))
+    for (x, y), (left, bottom, right, top) in zip(taps, ports):
+        fed = {node for node in nodes if left - EDGE_UM <= node[1] <= right + EDGE_UM
+               and bottom - EDGE_UM <= node[2] <= top + EDGE_UM}
+        if not fed:
+            near = min(nodes, key=lambda node: math.hypot(node[1] - x, node[2] - y), default=None)
+            if near is None or math.hypot(near[1] - x, near[2] - y) > NEAR_UM:
+                raise TapError(f"{path}: no {LANDING} node within {NEAR_UM} um of the tap at {x:.3f} {y:.3f}")
+            fed = {near}
+        currents.append(sum(current for first, second, current in segments if (first in fed) != (second in fed)))
     return currents
 
 
@@ -157,7 +163,7 @@ def main():
                 if len(port) != 1:
                     raise TapError(f"{name} tap at {x:.3f} {y:.3f}: {len(port)} {LANDING} ports in the abstract hold it")
                 held.append(port[0])
-            currents = tap_currents(folder, name, taps[name])
+            currents = tap_currents(folder, name, taps[name], held)
             # The taps must carry the rail's whole current, or the report was not read as it was meant.
             expected_ma = power_mw / volts
             if abs(sum(currents) - expected_ma) > 0.05 * expected_ma:
