@@ -142,7 +142,8 @@ check-power-sources-selftest: $(FLOW_BUILD)/pdn.odb
 
 # SUPPLY TAPS
 # Each tap's current from sign-off's IR-drop report against the TopVia2 cuts that its port in the abstract admits.
-# The self-test gives the taps ports of the strap's width, which admit one cut each, and must fail.
+# The self-test gives the taps ports of the strap's width, which admit one cut each and hold only part of the nodes
+# that sign-off feeds, and must fail.
 TAP_REPORT ?= $(SIGNOFF_OUT)/bte
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 check-taps: $(FLOW_BUILD)/final.odb
@@ -151,11 +152,11 @@ check-taps: $(FLOW_BUILD)/final.odb
 	  || { tail -20 $(FLOW_BUILD)/check_taps_abstract.log; exit 1; }
 	python3 tests/check_taps.py $(FLOW_BUILD)/selftest/bte.lef $(TECH_LEF) signoff/bte.common.toml signoff/bte.limits.toml \
 	  $(TAP_REPORT) | tee $(FLOW_BUILD)/check_taps.log; test $${PIPESTATUS[0]} -eq 0
-	awk '/^  PIN (VDD|VDD_SW|VSS)$$/ { supply = 1 } supply && /RECT/ { $$2 += 1.85; $$3 += 1.85; $$4 -= 1.85; $$5 -= 1.85 } /^  END (VDD|VDD_SW|VSS)$$/ { supply = 0 } { print }' \
+	awk '/^  PIN (VDD|VDD_SW|VSS)$$/ { supply = 1 } supply && /^ *RECT / { $$2 += 1.85; $$3 += 1.85; $$4 -= 1.85; $$5 -= 1.85 } /^  END (VDD|VDD_SW|VSS)$$/ { supply = 0 } { print }' \
 	  $(FLOW_BUILD)/selftest/bte.lef > $(FLOW_BUILD)/selftest/abstract_strap_taps.lef
 	! python3 tests/check_taps.py $(FLOW_BUILD)/selftest/abstract_strap_taps.lef $(TECH_LEF) signoff/bte.common.toml \
 	  signoff/bte.limits.toml $(TAP_REPORT) > $(FLOW_BUILD)/selftest/taps_one_cut.log
-	grep -q '^FAIL VSS tap at .* 1 TopVia2 on 2.20 x 2.20 um' $(FLOW_BUILD)/selftest/taps_one_cut.log
+	grep -q '^FAIL taps: VDD: .* mA through the taps, but' $(FLOW_BUILD)/selftest/taps_one_cut.log
 	@echo "check-taps: taps with the strap's width failed as they must"
 
 # LAYOUT PICTURE

@@ -243,7 +243,9 @@ def check(upf, design, supplies):
         if driver is None or driver.name not in elements:
             continue
         for load, load_pin in net.loads:
-            if load is not None and (load.name in elements or load.cell.direction(load_pin) != "input"):
+            # Antenna diodes and other cells without an output pass nothing on.
+            if load is not None and (load.name in elements or load.cell.direction(load_pin) != "input"
+                                     or not any(load.cell.direction(pin) == "output" for pin in load.cell.pins)):
                 continue
             crossings += 1
             if load is None or (load.name, load_pin) not in covered:
