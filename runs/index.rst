@@ -352,6 +352,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 897,879
      - 52.2%
      - release 1.1.1, the testbench (figures of release 1.1; every stage as r26)
+   * - r28
+     - ``7fc4f5c`` (flow), ``f70775e`` (sign-off steps)
+     - release 1.2 laid out afresh: ``SIGNOFF PASS``, tap check, own checks and views passed
+     - +0.008
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 55,764
+     - 898,371
+     - 52.2%
+     - release 1.2: empty buffer first, tap pads, UPF of the flat netlist
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude
