@@ -11,9 +11,9 @@ estimator, the burst buffers and all twelve SRAMs sit on the switched rail
 These notes give what the chip team must provide and what it may rely on. The
 ports, registers and sequencing are defined in the interface specification,
 and the floorplan and budgets in the specification. Measured figures come from
-run r21 (commit ``d471b0e``), one ``make signoff`` that ended in
-``SIGNOFF PASS``, unless another run is named. What release 1.1 changes is
-in the next section.
+run r28 (commit ``7fc4f5c``), which built release 1.2's layout in one flow and
+signed it off, unless another run is named. What release 1.2 changes is in the
+next section.
 
 Releases
 --------
@@ -29,37 +29,45 @@ Releases
      - first release
    * - 1.0.1
      - r26
-     - release 1.0 rebuilt with a fix of the flow that makes its ECO repeat;
-       same RTL, ports, constraints and grid, and figures within r21's record
-       (setup +0.117 ns, hold +0.069 ns, 70.34 mW)
+     - release 1.0 rebuilt with a fix of the flow that makes its ECO repeat,
+       with the same RTL, ports, constraints and grid
    * - 1.1
      - r26
      - the ``WEAK`` counter at 0x16 (interface specification, Registers), by
        an ECO on release 1.0.1's layout
    * - 1.1.1
      - r27
-     - release 1.1 with a stronger testbench; the same layouts and views
-       (every stage digest as r26), power on the workload 70.37 mW
+     - release 1.1 with a stronger testbench and the same layouts and views
+   * - 1.2
+     - r28
+     - release 1.1's function laid out afresh in one flow, with empty buffers
+       taken before shared ones, a pad of nine TopVia2 at every supply tap and
+       a UPF that fits the flat netlist
 
-For the chip, release 1.1 changes only what follows; ports, pins, pin order,
-outline, grid and taps are release 1.0's, and sign-off's frozen check found
-no start cell moved, removed or resized.
+For the chip, release 1.2 differs from release 1.1 in what follows. Ports, pin
+order and pin positions, outline and the positions of the taps are release
+1.1's. Run r28's pins lie where the pin-order file puts them, in file order
+along each edge, with the spans given under Pin order.
 
-* Register ``WEAK`` (0x16) counts estimate records sent with
-  ``est_flags[0]`` set. A read of 0x16 returns 0 in releases 1.0 and 1.0.1.
-* Scan chain 8 has 796 flops (778 before). The 18 new registers sit between
-  ``u_aon.u_regs.counter[66]`` and ``counter[42]``; the hand-off netlist is
-  the reference for the order.
-* The always-on tree has 18 more sinks and three more leaf buffers.
-* Run r26's figures for release 1.1 (commit ``2df9ac4``, the same layout as
-  run r25's): setup +0.040 ns at the slow corner (the
-  new counter's read path), hold +0.069 ns fast, +0.124 ns typical and
-  +0.215 ns slow, 70.39 mW on the workload, static IR drop 0.52% on
-  ``VDD``, 0.86% on ``VDD_SW`` and 1.116% on ``VSS``, clock slew 98.6 ps,
-  port registers within 0.302 ns of the mean, 55,726 cells.
-* The views come from ``make signoff-1.1`` in ``build/handoff/1.1``, with
-  the manifest ``runs/release_1.1_r26_manifest.txt``; release 1.0.1's are in
-  ``build/handoff/1.0.1`` (``runs/release_1.0.1_r26_manifest.txt``).
+* A start beat takes the lowest-numbered empty buffer, and shares a buffer
+  whose burst is still leaving only when no buffer is empty (interface
+  specification, Ingress rules). A new burst then waits on the detector's
+  reads only when every buffer holds a burst.
+* Every supply tap is a 5.9 um square TopMetal1 pad that admits 3 x 3 TopVia2,
+  and the abstract's supply ports are these pads. The chip must land nine cuts
+  on each (Power taps).
+* The hand-off UPF puts the flat netlist's switched instances into ``PD_SW``
+  by name and maps the isolation strategy to the 100 clamp instances, so no
+  tool adds isolation cells. Its isolation signal is ``u_aon.clamp_enable``.
+* The layout is new, so every hand-off file differs from release 1.1's: the
+  order of the flops in each scan chain, the cell count, the parasitics and
+  the timing models. The chains keep their lengths (Test).
+* Key figures of run r28: setup +0.008 ns at the slow corner, hold +0.011 ns
+  fast, +0.077 ns typical and +0.144 ns slow, 69.95 mW on the workload,
+  static IR drop 0.52% on ``VDD``, 0.87% on ``VDD_SW`` and 1.12% on ``VSS``
+  (1.39% with the worst tap's cuts), clock slew 111.6 ps, 55,764 cells.
+* The views come from ``make signoff`` in ``build/handoff``, with the
+  manifest that the hand-off writes (Hand-off views).
 
 Supplies
 --------
@@ -70,20 +78,20 @@ Supplies
    * - Net
      - Domain
      - Feeds
-     - Power on the workload, run r21
+     - Power on the workload, run r28
    * - ``VDD``
      - always-on, 1.2 V
      - register port, register file, carrier table, ingress, sequencer,
        clamps, port registers, the switched domain's clock gate
-     - 7.23 mW (6.0 mA)
+     - 7.29 mW (6.1 mA)
    * - ``VDD_SW``
      - switched, 1.2 V
      - buffer pool, estimator and all twelve SRAMs
-     - 63.11 mW (52.6 mA)
+     - 62.70 mW (52.2 mA)
    * - ``VSS``
      - shared ground
      - both domains
-     - 70.34 mW (58.6 mA)
+     - 69.95 mW (58.3 mA)
 
 The power figures are sign-off's, at the typical corner with the activity of
 the workload run (six carriers, back-to-back bursts). The split between the
@@ -96,31 +104,88 @@ Power taps
 Each rail enters the block through five taps on its own TopMetal1 straps. The
 power-grid stage chooses them so that each tap feeds about a fifth of the
 rail's strap length, and the IR-drop sign-off feeds the rails from exactly
-these points. The abstract LEF carries each supply pin as five squares of the
-strap's width (2.2 um), one on each tap. The chip must land a TopMetal2 strap
-of the same net, with its TopVia2, on every tap.
+these points. Each tap is a TopMetal1 pad of 5.9 by 5.9 um centred on its
+strap, and the abstract LEF carries each supply pin as its five pads.
+
+The kit's TopVia2 is a 0.9 um cut at 1.06 um spacing, with 0.5 um enclosure in
+TopMetal1 and 0.55 um in TopMetal2. Three cuts span 3 x 0.9 + 2 x 1.06 =
+4.82 um, so the pad (4.82 + 2 x 0.5 = 5.82 um) admits 3 x 3 cuts. The chip
+must land on every pad a TopMetal2 strap of the same net, at least 4.82 +
+2 x 0.55 = 5.92 um wide over the pad, with all nine cuts. A single cut is not
+enough: the kit allows a cut 10 mA/um2, or 8.1 mA, and its 2.2 ohm would
+take a large part of the drop budget (IR drop).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Taps at x, y (um)
+     - Tap at x, y (um)
      - Where
+     - Current on the workload, run r28 (mA)
    * - ``VDD``
-     - (81.64, 303.92), (232.84, 303.92), (535.24, 45.60),
-       (1366.84, 45.60), (2274.04, 45.60)
-     - two in the west block, three on the south strip
+     - 81.64, 303.92
+     - west block
+     - 2.07
+   * - ``VDD``
+     - 232.84, 303.92
+     - west block
+     - 2.08
+   * - ``VDD``
+     - 535.24, 45.60
+     - south strip
+     - 0.41
+   * - ``VDD``
+     - 1366.84, 45.60
+     - south strip
+     - 0.97
+   * - ``VDD``
+     - 2274.04, 45.60
+     - south strip
+     - 0.55
    * - ``VDD_SW``
-     - (384.04, 704.36), (913.24, 704.36), (1442.44, 704.36),
-       (1896.04, 704.36), (2425.24, 704.36)
-     - across the switched region at mid-height
+     - 384.04, 704.36
+     - switched region, mid-height
+     - 10.05
+   * - ``VDD_SW``
+     - 913.24, 704.36
+     - switched region, mid-height
+     - 11.00
+   * - ``VDD_SW``
+     - 1442.44, 704.36
+     - switched region, mid-height
+     - 11.39
+   * - ``VDD_SW``
+     - 1896.04, 704.36
+     - switched region, mid-height
+     - 10.10
+   * - ``VDD_SW``
+     - 2425.24, 704.36
+     - switched region, mid-height
+     - 9.67
    * - ``VSS``
-     - (270.64, 931.16), (799.84, 704.36), (1329.04, 704.57),
-       (1858.24, 704.36), (2387.44, 704.36)
-     - one above the west block, four at mid-height
+     - 270.64, 931.16
+     - above the west block
+     - 13.24
+   * - ``VSS``
+     - 799.84, 704.36
+     - mid-height
+     - 11.21
+   * - ``VSS``
+     - 1329.04, 704.57
+     - mid-height
+     - 12.12
+   * - ``VSS``
+     - 1858.24, 704.36
+     - mid-height
+     - 11.07
+   * - ``VSS``
+     - 2387.44, 704.36
+     - mid-height
+     - 10.64
 
-Coordinates are in the block's frame, as run r21's power-grid stage wrote them.
-Every run writes them again, and the abstract LEF of the run is the reference.
+Coordinates are the pads' centres in the block's frame, as run r28's
+power-grid stage wrote them. Every run writes them again, and the abstract LEF
+of the run is the reference.
 
 Note that nine of the taps lie on one line at y = 704.4 um, where ``VDD_SW``
 and ``VSS`` taps alternate as little as 38 um apart (``VSS`` at 1858.24 um,
@@ -144,23 +209,23 @@ own drop, which must fit in the rest of the chip's budget.
 
    * - Rail
      - Limit
-     - Run r21
-     - Worst point
+     - Run r28, in the block
+     - With the worst tap's nine TopVia2
    * - ``VDD``
      - 1.6%
-     - 0.52% (6.25 mV)
-     - ``clkbuf_leaf_83_clk_core_regs`` at (1800.9, 64.8)
+     - 0.52% (6.23 mV)
+     - 0.56% (+0.51 mV)
    * - ``VDD_SW``
      - 1.6%
-     - 0.87% (10.4 mV)
-     - ``clksplit_54443`` at (1542.0, 1213.9)
+     - 0.87% (10.40 mV)
+     - 1.10% (+2.79 mV)
    * - ``VSS``
      - 1.6%
-     - 1.11% (13.3 mV)
-     - ``clkbuf_leaf_7_clk_core_regs`` at (85.3, 75.2)
+     - 1.12% (13.38 mV)
+     - 1.39% (+3.24 mV)
 
 The drop was not run at 1.25 times full-load power. Static drop is linear in
-the currents, so the run r21 figures scale to 0.65%, 1.08% and 1.38% there,
+the currents, so the run r28 figures with the cuts scale to 0.70%, 1.38% and 1.74% there,
 against the specification's 2%.
 
 Clocks
@@ -188,36 +253,27 @@ the next section.
      - Port registers from the mean (ns)
    * - ``clk_core``
      - slow
-     - 3.220
-     - -0.163 to +0.303
-   * - ``clk_core``
-     - typical
-     - 2.056
-     - up to +0.227
+     - 3.061
+     - -0.228 to +0.291
    * - ``clk_core``
      - fast
-     - 1.403
-     - -0.072 to +0.181
+     - 1.352
+     - -0.123 to +0.202
    * - ``clk_host``
      - slow
-     - 0.448
-     - -0.010 to +0.013
-   * - ``clk_host``
-     - typical
-     - 0.286
-     - up to +0.011
+     - 0.515
+     - -0.009 to +0.008
    * - ``clk_host``
      - fast
-     - 0.191
-     - -0.006 to +0.010
+     - 0.214
+     - -0.006 to +0.004
 
-The slow and fast rows come from the flow's clock report on run r21's finished
-layout, over 240 ``clk_core`` and 41 ``clk_host`` port registers. The typical
-row is sign-off's, which gives the mean and the worst register only. Sign-off
+The slow and fast rows come from the flow's clock report on run r28's finished
+layout, over 241 ``clk_core`` and 41 ``clk_host`` port registers. Sign-off
 holds every port register within 3% of the period or 0.5 ns of the mean,
-whichever is larger, and run r21 passed at every corner. Over all 5,913
-``clk_core`` registers the insertion spans 2.969 to 3.534 ns at the slow
-corner and 1.307 to 1.585 ns at the fast corner.
+whichever is larger, and run r28 passed at every corner (0.291 ns worst, slow). Over all 5,931 ``clk_core``
+registers the insertion spans 2.723 to 3.702 ns at the slow corner and 1.183
+to 1.679 ns at the fast corner.
 
 Ports
 -----
@@ -237,7 +293,7 @@ on the west edge, south to north in that order. The order is kept in
    * - Group
      - Edge and layer
      - Pins
-     - Span in run r21 (um)
+     - Span in run r28 (um)
    * - ingress
      - south, Metal2, 3.84 um pitch
      - 39
@@ -399,7 +455,7 @@ Ports while the domain is off
    * - ``scan_out``
      - 0 while ``test_mode`` is low
 
-The four-state power-cycle simulation of run r21's final netlist, with the
+The four-state power-cycle simulation of run r28's final netlist, with the
 switched domain forced unknown while off, found no unknown on any output or
 always-on flop, and the first burst after power-up matched the reference
 model.
@@ -420,7 +476,7 @@ on, the switched reset is inactive and the reset synchronizers pass
    * - Chain
      - Domain
      - Clock
-     - Flops in run r21
+     - Flops in run r28
    * - 0 to 6
      - switched
      - ``clk_core``
@@ -432,17 +488,21 @@ on, the switched reset is inactive and the reset synchronizers pass
    * - 8
      - always-on
      - ``clk_core``
-     - 778
+     - 796
    * - 9
      - always-on (register port)
      - ``clk_host``
      - 45
+   * - all ten
+     - both
+     - both
+     - 5,976
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the switched chains
 leave through clamps. The flow stitches the chains by location after
 placement, so the order of the flops in a chain can change from run to run.
 The hand-off netlist is the reference. The scan-shift simulation passed
-through every chain of run r21's final netlist.
+through every chain of run r28's final netlist (896 bits, chains of 45 to 796 flops).
 
 Only shift is a timed test mode. Capture with ``test_mode`` high is not among
 the modes that sign-off checks.
@@ -451,7 +511,7 @@ SRAMs
 -----
 
 The SRAM wrappers tie the macros' optional inputs to constants with tie cells
-(1,712 in run r21):
+(1,712 in run r28):
 
 * ``A_BM`` high on every bit, for whole-word writes.
 * ``A_DLY`` high, as the datasheet asks.
@@ -480,8 +540,8 @@ checks, so that every view comes from the run that was judged.
    * - abstract
      - ``bte.lef``
      - OpenROAD's abstract writer on the final database, with each supply pin
-       cut down to one port on each of its five taps, then checked against the
-       pin order and the taps
+       cut down to its five tap pads, then checked against the pin order and
+       the taps
    * - netlist
      - ``bte.v``, ``bte_pg.v``
      - the finishing stage's netlist without and with supply pins, fill left
@@ -519,16 +579,17 @@ checks, so that every view comes from the run that was judged.
 The views cover the slow and fast corners only. Sign-off also checked the
 typical corner. LVS treated the SRAMs as black boxes.
 
-Run r21 wrote these views from its own finished layout, with a manifest of
-sizes and SHA-256 and the commit ``d471b0e``. The manifest marks the checkout
-as differing from the commit in one file, ``runs/signoff.csv``, which the
-same run's ``--record`` had just rewritten; the flow does not read it.
+Run r28 wrote these views from its own finished layout, with a manifest of
+sizes and SHA-256 and the commit ``f70775e`` (``runs/release_1.2_r28_manifest.txt``).
+The manifest marks the checkout as differing from the commit in
+``runs/signoff.csv``, which the same run's ``--record`` had just rewritten, and
+in the two pictures under ``doc/``; the flow reads none of them.
 
 What is not signed off
 ----------------------
 
-Run r21 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
-and the own checks on its final netlist passed. What the sign-off and the
+Run r28 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
+and the tap check and the own checks on its final netlist passed. What the sign-off and the
 project's checks leave out:
 
 * DRC and LVS treat the twelve SRAMs as black boxes, DRC did not check
