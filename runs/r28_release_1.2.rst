@@ -75,6 +75,10 @@ without an output passes nothing on, as in the isolation check). ``make
 check-taps`` and ``make handoff`` then ran again at ``f70775e`` on the same
 build and passed.
 
+``signoff run signoff/bte.toml --release --out build/signoff/release`` on the
+same build gave ``SIGNOFF PASS bte: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``.
+
 ECO rounds (``build/flow/eco_timing.txt``)::
 
     fast min worst -0.018 ns, total negative -0.018 ns before the ECO

@@ -29,8 +29,9 @@ and `tests/check_upf.py` reads the UPF back against the netlist. Run r28's
 `make signoff-design` passed sign-off in all three modes, the tap check and
 the own checks; its two new self-test and hand-off checks failed on faults of
 their own, mended in `f70775e` and run again on the same build with a pass
-(`runs/r28_release_1.2.rst`). The setup margin is +0.008 ns at the slow
-corner. `runs/signoff.csv` is r28's `--record`, and `signoff/pending` is empty.
+(`runs/r28_release_1.2.rst`). `signoff run signoff/bte.toml --release` on the same build then
+passed (`SIGNOFF PASS bte: 30 passed`). The setup margin is +0.008 ns at the
+slow corner. `runs/signoff.csv` is r28's `--record`, and `signoff/pending` is empty.
 
 | Release | Commit | Run | Verdict | Setup (slow) | Hold (fast) | Cells | Hand-off manifest |
 |---|---|---|---|---|---|---|---|
