@@ -11,9 +11,11 @@ estimator, the burst buffers and all twelve SRAMs sit on the switched rail
 These notes give what the chip team must provide and what it may rely on. The
 ports, registers and sequencing are defined in the interface specification,
 and the floorplan and budgets in the specification. Measured figures come from
-run r28 (commit ``7fc4f5c``), which built release 1.2's layout in one flow and
-signed it off, unless another run is named. What release 1.2 changes is in the
-next section.
+run r28 unless another run is named. Run r28 built release 1.2's layout in one
+flow at commit ``7fc4f5c``, then ran sign-off, the tap check, the own checks
+and the hand-off on it at ``c9cb7c3`` to ``f70775e``, whose changes touch no
+stage of the flow. Sign-off ended in ``SIGNOFF PASS``. What release 1.2
+changes is in the next section.
 
 Releases
 --------
@@ -62,12 +64,31 @@ along each edge, with the spans given under Pin order.
 * The layout is new, so every hand-off file differs from release 1.1's: the
   order of the flops in each scan chain, the cell count, the parasitics and
   the timing models. The chains keep their lengths (Test).
-* Key figures of run r28: setup +0.008 ns at the slow corner, hold +0.011 ns
-  fast, +0.077 ns typical and +0.144 ns slow, 69.95 mW on the workload,
-  static IR drop 0.52% on ``VDD``, 0.87% on ``VDD_SW`` and 1.12% on ``VSS``
-  (1.39% with the worst tap's cuts), clock slew 111.6 ps, 55,764 cells.
-* The views come from ``make signoff`` in ``build/handoff``, with the
-  manifest that the hand-off writes (Hand-off views).
+* The views come from ``make handoff`` in ``build/handoff``, with the
+  manifest ``runs/release_1.2_r28_manifest.txt`` (Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r28
+   * - setup, slow corner
+     - +0.008 ns
+   * - hold, fast, typical and slow corners
+     - +0.011, +0.077 and +0.144 ns
+   * - power on the workload
+     - 69.95 mW
+   * - static IR drop ``VDD``, ``VDD_SW``, ``VSS``
+     - 0.52%, 0.87% and 1.12%, or 0.56%, 1.10% and 1.39% with the busiest
+       tap's cuts
+   * - clock slew, typical corner
+     - 111.6 ps
+   * - port registers from the mean clock arrival
+     - 0.291 ns
+   * - SRAM clock against its read registers
+     - 0.098 ns
+   * - cells, cell area
+     - 55,764, 898,371 um2
 
 Supplies
 --------
@@ -87,16 +108,16 @@ Supplies
    * - ``VDD_SW``
      - switched, 1.2 V
      - buffer pool, estimator and all twelve SRAMs
-     - 62.70 mW (52.2 mA)
+     - 62.70 mW (52.3 mA)
    * - ``VSS``
      - shared ground
      - both domains
-     - 69.95 mW (58.3 mA)
+     - 69.90 mW (58.3 mA)
 
 The power figures are sign-off's, at the typical corner with the activity of
 the workload run (six carriers, back-to-back bursts). The split between the
 rails is the sum of the cell powers that sign-off's IR-drop step feeds to each
-rail.
+rail. Sign-off's power check gives 69.95 mW for the whole block.
 
 Power taps
 ~~~~~~~~~~
@@ -112,8 +133,9 @@ TopMetal1 and 0.55 um in TopMetal2. Three cuts span 3 x 0.9 + 2 x 1.06 =
 4.82 um, so the pad (4.82 + 2 x 0.5 = 5.82 um) admits 3 x 3 cuts. The chip
 must land on every pad a TopMetal2 strap of the same net, at least 4.82 +
 2 x 0.55 = 5.92 um wide over the pad, with all nine cuts. A single cut is not
-enough: the kit allows a cut 10 mA/um2, or 8.1 mA, and its 2.2 ohm would
-take a large part of the drop budget (IR drop).
+enough. The kit allows a cut 10 mA/um2, or 8.1 mA, and the busiest tap
+carries 13.24 mA on the workload. With nine cuts its worst cut carries 1.84 mA
+at 1.25 times that current, and the nine cuts drop 3.24 mV (2.2 ohm a cut).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +207,8 @@ take a large part of the drop budget (IR drop).
 
 Coordinates are the pads' centres in the block's frame, as run r28's
 power-grid stage wrote them. Every run writes them again, and the abstract LEF
-of the run is the reference.
+of the run is the reference. A tap's current is what sign-off's IR-drop step
+feeds in at that pad, and the tap check reads it from there.
 
 Note that nine of the taps lie on one line at y = 704.4 um, where ``VDD_SW``
 and ``VSS`` taps alternate as little as 38 um apart (``VSS`` at 1858.24 um,
@@ -199,34 +222,40 @@ IR drop
 
 The specification allows 2% static drop on each rail at 1.25 times full-load
 power. Since static drop scales with current, this is 1.6% at the workload's
-full-load power, and sign-off holds the block to that figure. It is the block's
-share of the chip's budget, because it is read with ideal sources at the
-block's own taps. The chip's grid, from its supplies down to the taps, adds its
-own drop, which must fit in the rest of the chip's budget.
+full-load power, and the block is held to that figure. The block's share of
+the chip's budget is the drop in its own grid, which sign-off reads with ideal
+sources at the pads, plus the drop across the nine TopVia2 of the rail's
+busiest tap, which the tap check adds. The chip's grid, from its supplies down
+to the TopMetal2 over the pads, adds its own drop, which must fit in the rest
+of the chip's budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Limit
-     - Run r28, in the block
-     - With the worst tap's nine TopVia2
+     - In the block, run r28
+     - Worst point
+     - Busiest tap's cuts
+     - Block's share (limit 1.6%)
    * - ``VDD``
-     - 1.6%
      - 0.52% (6.23 mV)
-     - 0.56% (+0.51 mV)
+     - ``clktrunk_54594`` at (1801.9, 57.2)
+     - 0.51 mV (2.08 mA)
+     - 0.56%
    * - ``VDD_SW``
-     - 1.6%
      - 0.87% (10.40 mV)
-     - 1.10% (+2.79 mV)
+     - ``hold12832`` at (1654.3, 1197.9)
+     - 2.79 mV (11.39 mA)
+     - 1.10%
    * - ``VSS``
-     - 1.6%
-     - 1.12% (13.38 mV)
-     - 1.39% (+3.24 mV)
+     - 1.12% (13.40 mV)
+     - ``u_aon.u_ingress.wr_data[25]$_DFFE_PN0P_`` at (89.2, 45.7)
+     - 3.24 mV (13.24 mA)
+     - 1.39%
 
 The drop was not run at 1.25 times full-load power. Static drop is linear in
-the currents, so the run r28 figures with the cuts scale to 0.70%, 1.38% and 1.74% there,
-against the specification's 2%.
+the currents, so the block's shares of run r28 scale to 0.70%, 1.37% and
+1.73% there, against the specification's 2%.
 
 Clocks
 ------
@@ -256,6 +285,10 @@ the next section.
      - 3.061
      - -0.228 to +0.291
    * - ``clk_core``
+     - typical
+     - 1.968
+     - worst -0.180
+   * - ``clk_core``
      - fast
      - 1.352
      - -0.123 to +0.202
@@ -264,16 +297,22 @@ the next section.
      - 0.515
      - -0.009 to +0.008
    * - ``clk_host``
+     - typical
+     - 0.322
+     - worst -0.007
+   * - ``clk_host``
      - fast
      - 0.214
      - -0.006 to +0.004
 
 The slow and fast rows come from the flow's clock report on run r28's finished
-layout, over 241 ``clk_core`` and 41 ``clk_host`` port registers. Sign-off
-holds every port register within 3% of the period or 0.5 ns of the mean,
-whichever is larger, and run r28 passed at every corner (0.291 ns worst, slow). Over all 5,931 ``clk_core``
-registers the insertion spans 2.723 to 3.702 ns at the slow corner and 1.183
-to 1.679 ns at the fast corner.
+layout, over 241 ``clk_core`` and 41 ``clk_host`` port registers. The typical
+row is sign-off's, over the 231 ``clk_core`` and 41 ``clk_host`` port
+registers of the functional mode, and gives the mean and the worst register
+only. Sign-off holds every port register within 3% of the period or 0.5 ns of
+the mean, whichever is larger, and run r28 passed at every corner. Over all
+5,931 ``clk_core`` registers the insertion spans 2.723 to 3.702 ns at the slow
+corner and 1.183 to 1.679 ns at the fast corner.
 
 Ports
 -----
@@ -376,7 +415,9 @@ the switched domain is on again, ``in_ready``, ``est_valid`` and ``out_valid``
 are low. The register port serves requests again 16 ``clk_core`` cycles after
 ``rst_core_n`` rises. The host must lower ``host_req`` during ``rst_host_n``.
 The interface specification (Resets) gives the outcome of an access that a
-reset meets.
+reset meets. The four-state reset simulation of run r28's final netlist found
+no unknown on any output from the reset on, with ``pwr_good`` high and with it
+low.
 
 ``scan_en`` and ``test_mode`` must be tied low, or driven low, in functional
 operation.
@@ -456,9 +497,9 @@ Ports while the domain is off
      - 0 while ``test_mode`` is low
 
 The four-state power-cycle simulation of run r28's final netlist, with the
-switched domain forced unknown while off, found no unknown on any output or
-always-on flop, and the first burst after power-up matched the reference
-model.
+switched domain forced unknown while off, found no unknown on any output or on
+the 842 always-on bits, after a power-down and after a loss of ``pwr_good``,
+and the first burst after power-up matched the reference model.
 
 Test
 ----
@@ -501,8 +542,9 @@ on, the switched reset is inactive and the reset synchronizers pass
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the switched chains
 leave through clamps. The flow stitches the chains by location after
 placement, so the order of the flops in a chain can change from run to run.
-The hand-off netlist is the reference. The scan-shift simulation passed
-through every chain of run r28's final netlist (896 bits, chains of 45 to 796 flops).
+The hand-off netlist is the reference. The scan-shift simulation of run r28's
+final netlist shifted through every chain, each over exactly its traced
+length.
 
 Only shift is a timed test mode. Capture with ``test_mode`` high is not among
 the modes that sign-off checks.
@@ -579,33 +621,40 @@ checks, so that every view comes from the run that was judged.
 The views cover the slow and fast corners only. Sign-off also checked the
 typical corner. LVS treated the SRAMs as black boxes.
 
-Run r28 wrote these views from its own finished layout, with a manifest of
-sizes and SHA-256 and the commit ``f70775e`` (``runs/release_1.2_r28_manifest.txt``).
-The manifest marks the checkout as differing from the commit in
-``runs/signoff.csv``, which the same run's ``--record`` had just rewritten, and
-in the two pictures under ``doc/``; the flow reads none of them.
+Run r28 wrote these views from its own finished layout, with the manifest
+``runs/release_1.2_r28_manifest.txt`` and the commit ``f70775e``. The manifest
+marks the checkout as differing from the commit in three files, which the flow
+does not read: the two layout pictures and ``runs/signoff.csv``, which the same
+run's ``--record`` had just rewritten. The abstract check found 3 supply pins
+with 15 pads and 178 signal pins in the pin order, and the UPF read back with
+51,021 instances in ``PD_SW`` and 100 isolation instances.
 
 What is not signed off
 ----------------------
 
 Run r28 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
-and the tap check and the own checks on its final netlist passed. What the sign-off and the
-project's checks leave out:
+and the release bars passed on the same build. The tap check and the own
+checks on its final netlist passed. What the sign-off and the project's checks
+leave out:
 
+* The flow ran at ``7fc4f5c``, and sign-off, the checks and the views at
+  ``c9cb7c3`` to ``f70775e`` on that build. No whole ``make signoff`` from a
+  clean checkout was run for release 1.2.
 * DRC and LVS treat the twelve SRAMs as black boxes, DRC did not check
   metal density, and the router's checker skips some LEF58_ENCLOSURE rules.
   The chip's density check must therefore cover the block.
 * The slow and fast corners are the kit's nominal extraction rules with the
   capacitance times 1.12 and 0.88, not extraction at those corners.
-* Static IR drop was run with ideal supplies at the taps and at the workload's
+* Static IR drop was run with ideal supplies at the pads and at the workload's
   power, not at 1.25 times full load (scaled figures above), and no dynamic
-  drop was run.
+  drop was run. TopVia2 current is held to the kit's average DC limit only.
 * Power uses activity without cell delays, so glitch power is left out.
 * Equivalence holds ``scan_en`` and ``test_mode`` low. Scan shift is
-  simulated on the final netlist; scan capture is neither timed nor simulated.
-* Crossings are checked in structure only; ``rst_core_n`` is listed with a
+  simulated on the final netlist, but scan capture is neither timed nor
+  simulated.
+* Crossings are checked in structure only. ``rst_core_n`` is listed with a
   reason and not verified, and the shift mode was not searched.
 * ``pwr_good``, ``pwr_dn_ready``, ``rst_core_n`` and ``rst_host_n`` have a
   maximum delay of one ``clk_core`` period and no port budget.
-* There is no typical-corner timing model; the typical corner was checked by
+* There is no typical-corner timing model. The typical corner was checked by
   sign-off only.

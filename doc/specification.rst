@@ -619,7 +619,7 @@ outline is fixed at RTL freeze.
 
 .. figure:: floorplan.png
 
-   Floorplan of run r21's finished layout, without its routing. Always-on
+   Floorplan of run r28's finished layout, without its routing. Always-on
    cells are cyan, switched cells blue, burst buffers yellow and branch-metric
    SRAMs magenta. The pin groups sit on the south and west edges.
 
@@ -691,9 +691,9 @@ Budgets
   full-load power, since static drop scales with current. The workload is six
   carriers with back-to-back bursts.
 * Cells: the first estimate was 31,000 placed cells, and the sign-off ceiling
-  of 62,000 is twice that. The finished layout holds 55,599, counted below.
+  of 62,000 is twice that. The finished layout holds 55,764, counted below.
 
-The cell count is that of run r21's final netlist (commit ``d471b0e``), taken
+The cell count is that of run r28's final netlist (commit ``7fc4f5c``), taken
 by master and by the name prefix that each flow step gives its cells. Tie
 cells, the clock tree, antenna diodes and all buffers are placed cells and
 count.
@@ -704,25 +704,25 @@ count.
    * - Kind
      - Cells
    * - logic gates, with 110 clamps and 13 clock gates
-     - 34,478
+     - 34,627
    * - flops, every one a scan flop
-     - 5,958
+     - 5,976
    * - tie cells
      - 6,888
    * - clock tree buffers
-     - 1,448
+     - 1,423
    * - repair buffers
-     - 4,783
+     - 4,747
    * - hold buffers
-     - 1,515
+     - 1,553
    * - port buffers
      - 176
    * - antenna diodes
-     - 353
-   * - total (895,675 um2)
-     - 55,599
+     - 374
+   * - total (898,371 um2)
+     - 55,764
 
-* Logic and flops (40,436) are run r21's synthesized netlist less its 1,344
+* Logic and flops (40,603) are run r28's synthesized netlist less its 1,350
   ABC buffers and 2 ties. They were 33,578 at the first synthesis, and the RTL
   changes made since are described in the run records.
 * 5,174 tie-high cells hold the reset pins of the flops that take no reset
@@ -732,11 +732,11 @@ count.
   clock steps insert (names ``clkbuf_``, ``clkroot``, ``clkpad``, ``clkport``,
   ``clksram_``, ``clksplit_``, ``clkgate_``, ``clkspan_``, ``clktrim`` and
   ``clktrunk``).
-* Repair buffers are 4,782 from design and timing repair (fanout, wire, slew,
+* Repair buffers are 4,746 from design and timing repair (fanout, wire, slew,
   capacitance and rebuffering) and 1 that the ECO put beside a weak driver.
   Hold buffers are the delay cells of hold repair, and port buffers the input
   and output buffers.
-* Fill is counted apart. 113,009 fill cells (1,208,746 um2) close the rows,
+* Fill is counted apart. 112,801 fill cells (1,206,050 um2) close the rows,
   and no tap or decap cells are placed.
 
 Test
