@@ -21,7 +21,8 @@ run (``+test=...``), own script or flow run that covers the finding.
        850 cycles a burst.
      - serious
      - Egress streams a burst once its estimate is ready and follows its
-       write pointer. A start beat with no free buffer holds ``in_ready`` low.
+       write pointer. A start beat that finds no buffer waits for one
+       (interface specification, Ingress rules).
      - ``workload`` (``burst_cycles``), ``staggered``
    * - R2
      - A slow carrier is estimated first and a fast carrier's complete bursts

@@ -197,10 +197,10 @@ a close waits until they are done. A beat that needs no close can be handled
 between them. This includes a beat of a burst whose close is still waiting,
 which is written to that burst.
 
-Beats still in the skid buffer when the state leaves ``ON`` or ``DRAIN`` are
-handled in the new state: a start beat counts in ``REFUSED`` and any other beat
-in ``DROPPED_BEATS``. At a loss of ``pwr_good`` they are discarded and not
-counted.
+Beats still in the skid buffer when the state changes are handled under the
+rules of the new state, so after a move to ``ISOLATE`` a start beat counts in
+``REFUSED`` and any other beat in ``DROPPED_BEATS``. At a loss of ``pwr_good``
+they are discarded and not counted.
 
 Estimate and egress
 -------------------
@@ -438,11 +438,11 @@ the drop is handled as a loss of ``pwr_good``.
    the reset is released.
 2. The clamps are released two cycles later and the state becomes ``ON``.
 
-``pwr_dn_ready`` stays high from ``OFF`` until ``RESTART``. If ``power_on`` is
-written 1 during ``ISOLATE`` or ``OFF``, the domain restarts only after
-``pwr_good`` has been seen low and high again, since the board drops the rail
-once ``pwr_dn_ready`` is high. If ``power_on`` is written 0 during ``RESTART``,
-the restart completes and a power-down follows.
+``pwr_dn_ready`` stays high from ``OFF`` until ``RESTART`` or ``rst_core_n``.
+If ``power_on`` is written 1 during ``ISOLATE`` or ``OFF``, the domain restarts
+only after ``pwr_good`` has been seen low and high again, since the board drops
+the rail once ``pwr_dn_ready`` is high. If ``power_on`` is written 0 during
+``RESTART``, the restart completes and a power-down follows.
 
 After ``rst_core_n`` the state is ``OFF`` with the record set and
 ``pwr_dn_ready`` low, and ``power_on`` is 1, so the domain starts as soon as
