@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/rc.tcl flow/extract.tcl flow
 
 PICTURE_STAGE ?= final
 
-.PHONY: handoff handoff-selftest check-taps picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
+.PHONY: handoff handoff-selftest check-antenna-gds check-antenna-gds-selftest check-taps picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -188,6 +188,36 @@ own-selftests: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/place.v
 model-test:
 	python3 tests/test_model.py
 
+# ANTENNAS IN THE GDS
+# The kit's antenna deck, changed at run time so that a diffusion or a diode protects a gate only on the layers on
+# which it is already joined to that gate, reads the GDS with the metal and gates inside the SRAMs, which the
+# database's antenna check does not see. Each of the three changes must take, or the target stops. The deck's copy
+# lies in the build folder. tests/check_antenna_gds.py fails on any marker, and on a report that lacks a rule of the
+# deck. A run of the whole block takes over half an hour.
+# check-antenna-gds-selftest strips the SRAM diodes (cells sram_diode_*, flow/open.tcl) from the GDS and must fail.
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
+ANTENNA_OUT ?= $(FLOW_BUILD)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+check-antenna-gds: $(ANTENNA_GDS)
+	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc
+	grep -q '{ "d" => diode, var => eval' $(ANTENNA_OUT)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_OUT)/strict.drc
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bte -rd report=$(ANTENNA_OUT)/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
+	python3 tests/check_antenna_gds.py $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/klayout.log | tee $(ANTENNA_OUT)/check.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-antenna-gds-selftest: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	mkdir -p $(FLOW_BUILD)/selftest
+	$(PYTHON_EXE) tests/strip_sram_diodes.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/selftest/no_sram_diodes.gds
+	! $(MAKE) check-antenna-gds ANTENNA_GDS=$(FLOW_BUILD)/selftest/no_sram_diodes.gds ANTENNA_OUT=$(FLOW_BUILD)/selftest/antenna
+	grep -q '^FAIL [0-9]* antenna markers in the GDS' $(FLOW_BUILD)/selftest/antenna/check.txt
+	@echo "check-antenna-gds-selftest: the GDS without its SRAM diodes failed as it must"
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := build/signoff
 ci: model-test
@@ -229,9 +259,10 @@ signoff-design:
 	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow check-taps; taps=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow own-checks NETLIST=build/flow/final.v; own=$$?; \
+	  $(MAKE) FLOW_BUILD=build/flow check-antenna-gds; antennas=$$?; \
 	  $(MAKE) FLOW_BUILD=build/flow HANDOFF_DIR=build/handoff HANDOFF_RELEASE="$(RELEASE), run $(RUN)" handoff; views=$$?; \
-	  echo "release $(RELEASE): sign-off $$verdict, taps $$taps, own checks $$own, views $$views"; \
-	  test $$verdict -eq 0 -a $$taps -eq 0 -a $$own -eq 0 -a $$views -eq 0
+	  echo "release $(RELEASE): sign-off $$verdict, taps $$taps, own checks $$own, GDS antennas $$antennas, views $$views"; \
+	  test $$verdict -eq 0 -a $$taps -eq 0 -a $$own -eq 0 -a $$antennas -eq 0 -a $$views -eq 0
 
 # Every stage is rebuilt from an empty build folder, then signed off.
 signoff:

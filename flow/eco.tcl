@@ -141,6 +141,7 @@ while {[total $misses] > 0 && $rounds < $eco_rounds} {
   puts $report "round $rounds: weak drivers buffered [buffer_weak_drivers $weak_driver_buffer $out/eco_violators_round$rounds.txt]"
   repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
   repair_timing -setup -repair_tns 100 -match_cell_footprint
+  puts $report "round $rounds: SRAM diodes added [add_macro_diodes]"
   assign_domains
 
   # Only new and resized cells move in legalization.

@@ -64,6 +64,7 @@ set report [open $out/final_checks.txt w]
 check_placement -verbose -report_file_name $out/final_placement.txt
 puts $report "placement clean"
 puts $report "antenna violations [check_antennas -report_file $out/final_antennas.txt]"
+puts $report "SRAM pins and driven gates without a diode in reach [llength [macro_diode_needs]]"
 drt::check_drc -output_file $out/final_drc.rpt
 set markers 0
 set file [open $out/final_drc.rpt]

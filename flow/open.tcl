@@ -466,6 +466,82 @@ proc repair_antennas_in_domains {} {
   connect_supplies
 }
 
+# DIODES AT THE SRAMS
+# The antenna check on the database works from the SRAMs' abstracts. It does not see the metal and gates inside an
+# SRAM (the abstracts give an input's inner metal up to 70 of the limit of 200, ANTENNAMAXAREACAR), nor the layer
+# on which an SRAM's inner metal joins a gate or a driver; the GDS check (Makefile, check-antenna-gds) sees both. So
+# every SRAM input has a diode of its own in front of the pin, just outside the halo, and every gate that an SRAM
+# output drives has one beside it. A pin counts as protected when a diode on its net stands within
+# macro_pin_diode_reach of the pin's centre (x plus y distance), and a gate when one stands within
+# macro_load_diode_reach of the gate's centre. Each entry of the returned list is {net x y}: a pin or gate without
+# one, and the lower left corner of its diode, in database units.
+proc macro_diode_needs {} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::sram_halo]
+  set row [ord::microns_to_dbu $::row_height]
+  set pin_reach [ord::microns_to_dbu $::macro_pin_diode_reach]
+  set load_reach [ord::microns_to_dbu $::macro_load_diode_reach]
+  set width [[[ord::get_db] findMaster $::antenna_diode] getWidth]
+  set needs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      if {[$iterm isInputSignal]} {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {[net_has_diode $net $x $y $pin_reach]} { continue }
+        set below [expr {$y < ([$macro yMin] + [$macro yMax]) / 2}]
+        lappend needs [list $net [expr {$x - $width / 2}] [expr {$below ? [$macro yMin] - $halo - $row : [$macro yMax] + $halo}]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] getName] eq $::antenna_diode || [[$gate getMaster] isBlock]} { continue }
+          set box [$gate getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {[net_has_diode $net $x $y $load_reach]} { continue }
+          lappend needs [list $net [$box xMax] [$box yMin]]
+        }
+      }
+    }
+  }
+  return $needs
+}
+
+proc net_has_diode {net x y reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::antenna_diode} { continue }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $reach} { return 1 }
+  }
+  return 0
+}
+
+# Adds the diodes that macro_diode_needs asks for, placed where it says but not legalized, and returns their number.
+# The caller legalizes them, with the other cells locked, and routes their nets.
+proc add_macro_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  set index 0
+  set added 0
+  foreach need [macro_diode_needs] {
+    lassign $need net x y
+    while {[$block findInst sram_diode_$index] ne "NULL"} { incr index }
+    set diode [odb::dbInst_create $block $master sram_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added
+  }
+  return $added
+}
+
 # CLOCK NETS
 proc driver_of {net} {
   foreach pin [$net getITerms] {

@@ -80,8 +80,9 @@ estimate_parasitics -global_routing
 global_timing $out/route_global_timing.txt "before repair"
 
 # New and resized cells are legalized with the others locked, and the nets that they touch are routed again, with
-# the wide search of the earlier stages for cells that join a domain far from where the resizer put them.
-proc legalize_repairs {before} {
+# the wide search of the earlier stages for cells that join a domain far from where the resizer put them. Cells that
+# the flow adds itself come after the router's incremental mode has started, which the caller then says.
+proc legalize_repairs {before {started 0}} {
   set block [ord::get_db_block]
   assign_domains
   set locked {}
@@ -92,7 +93,7 @@ proc legalize_repairs {before} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
+  if {!$started} { global_route -start_incremental }
   detailed_placement -max_displacement {1000 500}
   foreach inst $locked { $inst setPlacementStatus PLACED }
   legal_or_again
@@ -121,6 +122,16 @@ without_fences {
 }
 legalize_repairs $before
 global_timing $out/route_global_timing.txt "after timing repair"
+
+# DIODES AT THE SRAMS
+# After the repairs, so that they stand beside the gates that the SRAMs drive in the end (add_macro_diodes,
+# flow/open.tcl).
+global_route -start_incremental
+set before [cell_masters]
+puts "SRAM DIODES added [add_macro_diodes]"
+legalize_repairs $before 1
+puts "SRAM DIODES missing after legalization [llength [macro_diode_needs]]"
+global_timing $out/route_global_timing.txt "after the SRAM diodes"
 puts [string trimright [read [set file [open $out/route_global_timing.txt]]]]
 close $file
 

@@ -60,6 +60,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
+set macro_pin_diode_reach 60.0  ;# um from an SRAM input pin to its diode: the 20 um halo, one row and room to legalize
+set macro_load_diode_reach 30.0 ;# um from a gate that an SRAM output drives to its diode: legalization beside crowded read registers
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
