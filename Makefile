@@ -11,7 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/rc.tcl flow/extract.tcl flow
 
 PICTURE_STAGE ?= final
 
-.PHONY: handoff handoff-selftest check-antenna-gds check-antenna-gds-selftest check-taps picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
+.PHONY: antenna handoff handoff-selftest check-antenna-gds check-antenna-gds-selftest check-taps picture synth floorplan scan pdn place detail cts route eco final clock-report gds signoff flow-ci check-floorplan check-floorplan-selftest check-power-sources check-power-sources-selftest own-checks own-selftests model-test ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/synth.v
@@ -23,6 +23,7 @@ detail: $(FLOW_BUILD)/detail.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+antenna: $(FLOW_BUILD)/antenna.odb
 final: $(FLOW_BUILD)/final.odb
 clock-report: $(FLOW_BUILD)/final_sram_skew.txt
 gds: $(FLOW_BUILD)/final.gds
@@ -47,8 +48,32 @@ $(FLOW_BUILD)/%.odb:
 	$(call MEASURE,$*) $(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -30 $(FLOW_BUILD)/$*.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/stage_times.txt
 
+# ANTENNA ECO
+# The ECO's database is written as GDS and read by the strict antenna deck (check-antenna-gds below); its markers'
+# centres go to flow/antenna.tcl, which puts diodes on the flagged cells' input nets and routes them. Markers are
+# the stage's input, not a failure; a deck or report that can't be read stops the flow.
+$(FLOW_BUILD)/eco.gds: $(FLOW_BUILD)/eco.odb flow/gds.py
+	echo "read_db $(FLOW_BUILD)/eco.odb; write_def $(FLOW_BUILD)/eco.def" > $(FLOW_BUILD)/eco_def.tcl
+	$(OPENROAD) $(FLOW_BUILD)/eco_def.tcl > $(FLOW_BUILD)/eco_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_def.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/eco.def $@ bte > $(FLOW_BUILD)/eco_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_gds.log; exit 1; }
+
+$(FLOW_BUILD)/eco_antenna_markers.txt: $(FLOW_BUILD)/eco.gds tests/check_antenna_gds.py
+	$(call MEASURE,eco_antenna_deck) $(MAKE) --no-print-directory eco-antenna-deck
+	python3 tests/check_antenna_gds.py $(FLOW_BUILD)/eco_antenna/antenna.lyrdb $(FLOW_BUILD)/eco_antenna/klayout.log $@.tmp \
+	  > $(FLOW_BUILD)/eco_antenna/check.txt; test $$? -le 1
+	head -8 $(FLOW_BUILD)/eco_antenna/check.txt
+	mv $@.tmp $@
+
+.PHONY: eco-antenna-deck
+eco-antenna-deck:
+	$(call strict_antenna_deck,$(FLOW_BUILD)/eco.gds,$(FLOW_BUILD)/eco_antenna)
+
+$(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_antenna_markers.txt flow/antenna.tcl $(FLOW_COMMON)
+	$(call MEASURE,antenna) $(OPENROAD) flow/antenna.tcl > $(FLOW_BUILD)/antenna.log 2>&1 || { tail -30 $(FLOW_BUILD)/antenna.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/stage_times.txt
+
 # FINISHING
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/antenna.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call MEASURE,finish) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -30 $(FLOW_BUILD)/finish.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/stage_times.txt
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_pg.v: $(FLOW_BUILD)/final.odb ;
@@ -197,17 +222,22 @@ model-test:
 # check-antenna-gds-selftest strips the SRAM diodes (cells sram_diode_*, flow/open.tcl) from the GDS and must fail.
 ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
 ANTENNA_OUT ?= $(FLOW_BUILD)/antenna
-ANTENNA_THREADS ?= 4
+ANTENNA_THREADS ?= 8
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-check-antenna-gds: $(ANTENNA_GDS)
-	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
+# $(1) GDS, $(2) output folder
+define strict_antenna_deck
+	rm -rf $(2) && mkdir -p $(2)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc
-	grep -q '{ "d" => diode, var => eval' $(ANTENNA_OUT)/strict.drc
-	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_OUT)/strict.drc
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bte -rd report=$(ANTENNA_OUT)/antenna.lyrdb \
-	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(2)/strict.drc
+	grep -q "put('has_diode', 0)" $(2)/strict.drc
+	grep -q '{ "d" => diode, var => eval' $(2)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(2)/strict.drc
+	klayout -b -r $(2)/strict.drc -rd input=$(1) -rd topcell=bte -rd report=$(2)/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(2)/klayout.log 2>&1 || { tail -20 $(2)/klayout.log; exit 1; }
+endef
+
+check-antenna-gds: $(ANTENNA_GDS)
+	$(call strict_antenna_deck,$(ANTENNA_GDS),$(ANTENNA_OUT))
 	python3 tests/check_antenna_gds.py $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/klayout.log | tee $(ANTENNA_OUT)/check.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -273,7 +303,7 @@ signoff:
 	$(MAKE) signoff-design
 
 # Digests of every stage's database and of a DEF written from it, so that a rebuild can be compared with a run.
-DIGEST_STAGES ?= floorplan scan pdn place detail cts route eco final
+DIGEST_STAGES ?= floorplan scan pdn place detail cts route eco antenna final
 stage-digests:
 	for stage in $(DIGEST_STAGES); do \
 	  echo "read_db $(FLOW_BUILD)/$$stage.odb; write_def $(FLOW_BUILD)/digest_$$stage.def" > $(FLOW_BUILD)/digest_$$stage.tcl; \

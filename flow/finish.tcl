@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_design eco
+open_design antenna
 set block [ord::get_db_block]
 
 # FILL

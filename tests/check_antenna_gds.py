@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Reads the marker database of the strict antenna deck (Makefile, check-antenna-gds) and fails on any marker.
 
-Usage: check_antenna_gds.py REPORT.lyrdb KLAYOUT.log
+Usage: check_antenna_gds.py REPORT.lyrdb KLAYOUT.log [CENTRES.txt]
+
+Exit status 1 means markers, 2 a report or log that can't be read. With CENTRES.txt, the centre of each marker is
+written there in um, one "x y" line each, for the flow's antenna stage (flow/antenna.tcl).
 
 The deck is the kit's antenna deck, changed at run time so that a diffusion or a diode protects a gate only on the
 layers on which it is already joined to that gate. Every rule of the deck must appear as a category of the report,
@@ -21,9 +24,9 @@ SHOWN = 40
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 
-def fail(message):
+def fail(message, status=2):
     print(f"FAIL {message}")
-    sys.exit(1)
+    sys.exit(status)
 
 
 def marker_box(text):
@@ -37,8 +40,8 @@ def marker_box(text):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_antenna_gds.py REPORT.lyrdb KLAYOUT.log")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: check_antenna_gds.py REPORT.lyrdb KLAYOUT.log [CENTRES.txt]")
     report_path, log_path = sys.argv[1:3]
     try:
         log = open(log_path).read()
@@ -88,8 +91,14 @@ def main():
         print(f"MARKER {rule} in {cell}: {where} {' '.join(extra)}".rstrip())
     if len(markers) > SHOWN:
         print(f"... and {len(markers) - SHOWN} more")
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as file:
+            for rule, cell, box, values in markers:
+                if box is None or cell != root.findtext("top-cell"):
+                    fail(f"marker of {rule} in {cell} has no coordinates in the top cell")
+                file.write("%.3f %.3f\n" % ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     if markers:
-        fail(f"{len(markers)} antenna markers in the GDS")
+        fail(f"{len(markers)} antenna markers in the GDS", 1)
     print("PASS no antenna marker in the GDS")
 
 
