@@ -224,7 +224,7 @@ ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
 ANTENNA_OUT ?= $(FLOW_BUILD)/antenna
 ANTENNA_THREADS ?= 8
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-# $(1) GDS, $(2) output folder
+# $(1) GDS, $(2) output folder. The deck reads a relative report path from the GDS's folder, so both paths are made absolute.
 define strict_antenna_deck
 	rm -rf $(2) && mkdir -p $(2)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -232,7 +232,7 @@ define strict_antenna_deck
 	grep -q "put('has_diode', 0)" $(2)/strict.drc
 	grep -q '{ "d" => diode, var => eval' $(2)/strict.drc
 	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(2)/strict.drc
-	klayout -b -r $(2)/strict.drc -rd input=$(1) -rd topcell=bte -rd report=$(2)/antenna.lyrdb \
+	klayout -b -r $(2)/strict.drc -rd input=$(abspath $(1)) -rd topcell=bte -rd report=$(abspath $(2))/antenna.lyrdb \
 	  -rd threads=$(ANTENNA_THREADS) > $(2)/klayout.log 2>&1 || { tail -20 $(2)/klayout.log; exit 1; }
 endef
 
