@@ -283,7 +283,7 @@ saturation:
 # when the sign-off command fails, and any of the three failures fails the target.
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 signoff-design:
 	$(MAKE) FLOW_BUILD=build/flow check-power-sources
 	signoff run signoff/bte.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bte; verdict=$$?; \
