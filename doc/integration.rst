@@ -10,12 +10,13 @@ estimator, the burst buffers and all twelve SRAMs sit on the switched rail
 
 These notes give what the chip team must provide and what it may rely on. The
 ports, registers and sequencing are defined in the interface specification,
-and the floorplan and budgets in the specification. Measured figures come from
-run r28 unless another run is named. Run r28 built release 1.2's layout in one
-flow at commit ``7fc4f5c``, then ran sign-off, the tap check, the own checks
-and the hand-off on it at ``c9cb7c3`` to ``f70775e``, whose changes touch no
-stage of the flow. Sign-off ended in ``SIGNOFF PASS``. What release 1.2
-changes is in the next section.
+and the floorplan and budgets in the specification. Run r29 built release
+1.3's layout in one flow at commit ``a50dcc5`` to ``7b1ed3c`` and ran sign-off,
+the tap check, the own checks, the GDS antenna check and the hand-off on it.
+Release 1.3's figures are those of run r29 in the table of the next section.
+Figures in the later sections come from run r28 (release 1.2) unless run r29 is
+named: release 1.3 is release 1.2's design with antenna diodes added, and its
+layout was routed anew.
 
 Releases
 --------
@@ -45,6 +46,25 @@ Releases
      - release 1.1's function laid out afresh in one flow, with empty buffers
        taken before shared ones, a pad of nine TopVia2 at every supply tap and
        a UPF that fits the flat netlist
+   * - 1.3
+     - r29
+     - release 1.2 laid out again with an antenna diode at every SRAM input and
+       beside every gate that an SRAM drives, and the GDS held to the kit's
+       antenna rules with the SRAMs' own layouts
+
+For the chip, release 1.3 differs from release 1.2 only in its layout. Ports,
+pin order and pin positions, outline, taps and their pads, function, UPF and
+constraints are release 1.2's.
+
+* Every SRAM input has an antenna diode in front of its pin and every gate
+  that an SRAM output drives has one beside it, 2,842 in all (SRAMs), and the
+  antenna ECO put 5 more on the input nets of two cells that the strict deck
+  flagged on the ECO's layout. The GDS passes the strict deck
+  (``make check-antenna-gds``, What is not signed off).
+* The layout is new, so every hand-off file differs from release 1.2's, and
+  the cell count grows to 58,591. The scan chains keep their lengths.
+* The views come from ``make handoff``, with the manifest
+  ``runs/release_1.3_r29_manifest.txt``.
 
 For the chip, release 1.2 differs from release 1.1 in what follows. Ports, pin
 order and pin positions, outline and the positions of the taps are release
@@ -71,24 +91,37 @@ along each edge, with the spans given under Pin order.
    :header-rows: 1
 
    * - Figure
-     - Run r28
+     - Run r28, release 1.2
+     - Run r29, release 1.3
    * - setup, slow corner
      - +0.008 ns
+     - +0.177 ns
    * - hold, fast, typical and slow corners
      - +0.011, +0.077 and +0.144 ns
+     - +0.009, +0.041 and +0.105 ns
    * - power on the workload
      - 69.95 mW
+     - 70.07 mW
    * - static IR drop ``VDD``, ``VDD_SW``, ``VSS``
      - 0.52%, 0.87% and 1.12%, or 0.56%, 1.10% and 1.39% with the busiest
        tap's cuts
+     - 0.52%, 0.87% and 1.12%, or 0.56%, 1.11% and 1.39% with the busiest
+       tap's cuts
    * - clock slew, typical corner
      - 111.6 ps
+     - 113.0 ps
    * - port registers from the mean clock arrival
      - 0.291 ns
+     - 0.298 ns
    * - SRAM clock against its read registers
      - 0.098 ns
+     - 0.107 ns
    * - cells, cell area
      - 55,764, 898,371 um2
+     - 58,591, 913,886 um2
+   * - markers of the strict antenna deck in the GDS
+     - not run by the project; one net at 227 reported against ``1bb1d5b``
+     - 0
 
 Supplies
 --------
@@ -559,6 +592,11 @@ The SRAM wrappers tie the macros' optional inputs to constants with tie cells
 * ``A_DLY`` high, as the datasheet asks.
 * Every BIST input low, ``A_BIST_EN`` and ``A_BIST_CLK`` included.
 
+Every SRAM input, the tied ones included, has an antenna diode of its own in
+front of the pin, just outside the 20 um halo, and every gate that an SRAM
+output drives has one beside it (``sram_diode_*``, 2,842 in run r29). The
+diodes take no part in the function; they load each net by about 1.1 fF.
+
 No port reaches the BIST inputs, so the SRAMs can be tested only through the
 block's function. Their contents are lost whenever ``VDD_SW`` is dropped, and
 the block needs nothing from them after a restart.
@@ -621,28 +659,39 @@ checks, so that every view comes from the run that was judged.
 The views cover the slow and fast corners only. Sign-off also checked the
 typical corner. LVS treated the SRAMs as black boxes.
 
-Run r28 wrote these views from its own finished layout, with the manifest
-``runs/release_1.2_r28_manifest.txt`` and the commit ``f70775e``. The manifest
-marks the checkout as differing from the commit in three files, which the flow
-does not read: the two layout pictures and ``runs/signoff.csv``, which the same
-run's ``--record`` had just rewritten. The abstract check found 3 supply pins
-with 15 pads and 178 signal pins in the pin order, and the UPF read back with
-51,021 instances in ``PD_SW`` and 100 isolation instances.
+Run r29 wrote these views from its own finished layout, with the manifest
+``runs/release_1.3_r29_manifest.txt`` and the commit ``31dfea2``, whose
+difference from ``7b1ed3c`` is the release name in the ``Makefile``. The
+manifest marks the checkout as differing from the commit in four documents,
+which the flow does not read. The abstract check found 3 supply pins with 15
+pads and 178 signal pins in the pin order, and the UPF read back with 53,846
+instances in ``PD_SW`` (the SRAM diodes among them) and 100 isolation
+instances.
 
 What is not signed off
 ----------------------
 
-Run r28 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
-and the release bars passed on the same build. The tap check and the own
-checks on its final netlist passed. What the sign-off and the project's checks
-leave out:
+Run r29 ended with ``SIGNOFF PASS`` in the functional, sleep and shift modes,
+and the release bars passed on the same build. The tap check, the own
+checks on its final netlist and the GDS antenna check passed. What the
+sign-off and the project's checks leave out:
 
-* The flow ran at ``7fc4f5c``, and sign-off, the checks and the views at
-  ``c9cb7c3`` to ``f70775e`` on that build. No whole ``make signoff`` from a
-  clean checkout was run for release 1.2.
+* The flow ran in one build at ``1664e84`` to ``7b1ed3c``, and sign-off, the
+  checks and the views ran by hand, side by side, on that build, not as one
+  ``make signoff``. No whole ``make signoff`` from a clean checkout was run for
+  release 1.3.
+* The hold margin at the fast corner is +0.009 ns. It passes sign-off, but any
+  change of the layout must be expected to need repair.
 * DRC and LVS treat the twelve SRAMs as black boxes, DRC did not check
   metal density, and the router's checker skips some LEF58_ENCLOSURE rules.
   The chip's density check must therefore cover the block.
+* Sign-off's ``antenna`` check reads the routed database, where each SRAM is
+  its abstract, so it does not see the metal and gates inside the SRAMs. The
+  project's ``make check-antenna-gds`` stands in for that part: the kit's
+  antenna deck, made strict at run time (a diffusion or diode protects a gate
+  only on the layers on which it is already joined to it), on the GDS with the
+  SRAMs' own layouts. The chip's antenna check must cover the nets that cross
+  the block's edge, which neither check judges from the chip's side.
 * The slow and fast corners are the kit's nominal extraction rules with the
   capacitance times 1.12 and 0.88, not extraction at those corners.
 * Static IR drop was run with ideal supplies at the pads and at the workload's

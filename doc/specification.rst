@@ -619,7 +619,7 @@ outline is fixed at RTL freeze.
 
 .. figure:: floorplan.png
 
-   Floorplan of run r28's finished layout, without its routing. Always-on
+   Floorplan of run r29's finished layout, without its routing. Always-on
    cells are cyan, switched cells blue, burst buffers yellow and branch-metric
    SRAMs magenta. The pin groups sit on the south and west edges.
 
@@ -691,38 +691,40 @@ Budgets
   full-load power, since static drop scales with current. The workload is six
   carriers with back-to-back bursts.
 * Cells: the first estimate was 31,000 placed cells, and the sign-off ceiling
-  of 62,000 is twice that. The finished layout holds 55,764, counted below.
+  of 62,000 is twice that. The finished layout holds 58,591, counted below.
 
-The cell count is that of run r28's final netlist (commit ``7fc4f5c``), taken
-by master and by the name prefix that each flow step gives its cells. Tie
-cells, the clock tree, antenna diodes and all buffers are placed cells and
-count.
+The cell count is that of run r29's final netlist (commit ``7b1ed3c``), taken
+by master and by the name prefix that each flow step gives its cells
+(``flow/count_cells.py``). Tie cells, the clock tree, antenna diodes and all
+buffers are placed cells and count.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Cells
-   * - logic gates, with 110 clamps and 13 clock gates
+   * - logic gates, with the clamps and 13 clock gates
      - 34,627
    * - flops, every one a scan flop
      - 5,976
    * - tie cells
      - 6,888
    * - clock tree buffers
-     - 1,423
+     - 1,424
    * - repair buffers
-     - 4,747
+     - 4,752
    * - hold buffers
-     - 1,553
+     - 1,556
    * - port buffers
      - 176
-   * - antenna diodes
-     - 374
-   * - total (898,371 um2)
-     - 55,764
+   * - antenna diodes at the SRAMs
+     - 2,842
+   * - other antenna diodes
+     - 350
+   * - total (913,886 um2)
+     - 58,591
 
-* Logic and flops (40,603) are run r28's synthesized netlist less its 1,350
+* Logic and flops (40,603) are run r29's synthesized netlist less its 1,350
   ABC buffers and 2 ties. They were 33,578 at the first synthesis, and the RTL
   changes made since are described in the run records.
 * 5,174 tie-high cells hold the reset pins of the flops that take no reset
@@ -732,11 +734,15 @@ count.
   clock steps insert (names ``clkbuf_``, ``clkroot``, ``clkpad``, ``clkport``,
   ``clksram_``, ``clksplit_``, ``clkgate_``, ``clkspan_``, ``clktrim`` and
   ``clktrunk``).
-* Repair buffers are 4,746 from design and timing repair (fanout, wire, slew,
-  capacitance and rebuffering) and 1 that the ECO put beside a weak driver.
+* Repair buffers are 4,748 from design and timing repair (fanout, wire, slew,
+  capacitance and rebuffering) and 4 that the ECO put beside weak drivers.
   Hold buffers are the delay cells of hold repair, and port buffers the input
   and output buffers.
-* Fill is counted apart. 112,801 fill cells (1,206,050 um2) close the rows,
+* Antenna diodes at the SRAMs are the flow's diodes in front of the SRAM
+  inputs and beside the gates that SRAM outputs drive (2,760 from the route
+  stage, 82 from the ECO). The other antenna diodes are the router's antenna
+  repair and the antenna ECO's 5 diodes from the GDS check.
+* Fill is counted apart. 111,228 fill cells (1,190,535 um2) close the rows,
   and no tap or decap cells are placed.
 
 Test

@@ -364,6 +364,18 @@ figures of the latest whole sign-off run at the committed flow, written by
      - 898,371
      - 52.2%
      - release 1.2: empty buffer first, tap pads, UPF of the flat netlist
+   * - r29
+     - ``1664e84`` to ``7b1ed3c`` (flow), ``31dfea2`` (hand-off)
+     - release 1.3: diodes at the SRAMs and the antenna ECO; ``SIGNOFF PASS``, tap check, own checks, GDS antenna check and views passed
+     - +0.177
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 58,591
+     - 913,886
+     - 52.2%
+     - release 1.3: antenna diodes at the SRAMs, the strict antenna deck on the GDS
 
 Utilization is counted on the placed scan netlist before repair, as the
 specification defines it. Cells and cell area are after repair and exclude
