@@ -110,7 +110,8 @@ equal to them, so no test can observe it.
 The project needs the machine's EDA tools on the PATH: `signoff` (the
 project's sign-off command), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog and Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+`$PDK_ROOT`; the layout steps also need KLayout (`klayout` and the Python
+module in `$PYTHON_EXE`).
 
 The test command, which CI runs through `.ci/run`, is:
 
